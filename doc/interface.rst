@@ -27,7 +27,7 @@ port                 dir    width      function
 ``dsr_valid``        in     1          descriptor-store read request
 ``dsr_ready``        out    1          read accepted; low only while the core is in reset
 ``dsr_addr``         in     11         entry address, {chunk[7:0], entry[2:0]}
-``dsr_rvalid``       out    1          read data valid, exactly 3 cycles after acceptance
+``dsr_rvalid``       out    1          read data valid, exactly 4 cycles after acceptance
 ``dsr_rdata``        out    128        16-byte entry
 ``cq_valid``         in     1          completion valid, one cycle per completion
 ``cq_data``          in     128        16-byte NVMe completion queue entry
@@ -156,7 +156,7 @@ CID bits 15:10 carry ``CONTROL.CID_TAG`` and bits 9:0 the index of the fragment'
 Descriptor-store read port
 --------------------------
 
-``dsr_ready`` is high whenever the core is out of reset, so a read is accepted in every cycle in which ``dsr_valid`` is high. Its data appear on ``dsr_rdata`` with ``dsr_rvalid`` exactly three cycles later, in order, one entry per cycle. The port has first priority at every bank. A read of an entry that no live request owns returns whatever the entry holds.
+``dsr_ready`` is high whenever the core is out of reset, so a read is accepted in every cycle in which ``dsr_valid`` is high. Its data appear on ``dsr_rdata`` with ``dsr_rvalid`` exactly four cycles later, in order, one entry per cycle. The port has first priority at every bank. A read of an entry that no live request owns returns whatever the entry holds.
 
 Completions and credits
 -----------------------

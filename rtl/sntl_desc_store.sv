@@ -342,29 +342,22 @@ module sntl_desc_store #(
     .read_data(bank_read_data)
   );
 
-  // read data, registered from the bank that was read
-  logic dsr_reading;
-  logic [BANKS-1:0] dsr_read_bank;
+  // engine read data, registered from the bank that was read
   logic [N_ENGINES-1:0] engine_reading;
   logic [N_ENGINES-1:0][BANKS-1:0] engine_read_bank;
   logic [N_ENGINES-1:0][3:0] engine_read_tag_issued;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      dsr_reading <= 1'b0;
-      dsr_rvalid <= 1'b0;
       engine_reading <= '0;
       engine_read_data_valid <= '0;
     end else begin
-      dsr_reading <= dsr_pending;
-      dsr_rvalid <= dsr_reading;
       engine_reading <= read_granted;
       engine_read_data_valid <= engine_reading;
     end
   end
 
   always_ff @(posedge clk) begin
-    dsr_read_bank <= dsr_bank;
     for (int engine = 0; engine < N_ENGINES; engine++) begin
       engine_read_bank[engine] <= read_bank_queue[engine][0];
       engine_read_tag_issued[engine] <= read_tag_queue[engine][0];
@@ -377,20 +370,6 @@ module sntl_desc_store #(
       select_bank = select_bank | (data[bank] & {128{select[bank]}});
     end
   endfunction
-
-  logic dsr_data_clk;
-
-  sntl_clock_gate u_dsr_data_gate (
-    .clk(clk),
-    .enable(dsr_reading),
-    .test_enable(test_enable),
-    .reset(reset),
-    .gated_clk(dsr_data_clk)
-  );
-
-  always_ff @(posedge dsr_data_clk) begin
-    dsr_rdata <= select_bank(bank_read_data, dsr_read_bank);
-  end
 
   for (genvar engine = 0; engine < N_ENGINES; engine++) begin : g_read_data
     logic data_clk;
@@ -412,6 +391,77 @@ module sntl_desc_store #(
 
     assign engine_read_data[engine] = data;
     assign engine_read_data_tag[engine] = tag;
+  end
+
+  // East read data is registered once per facing pair (banks 2 * pair and
+  // 2 * pair + 1, whose pins face one channel) and only then gathered into
+  // dsr_rdata, because an eight-way gather straight from the macros cannot
+  // cross the store in one cycle. A register per pair rather than per bank
+  // keeps the select inside the channel at half the flops.
+  localparam int PAIRS = BANKS / 2;
+
+  logic [PAIRS-1:0] dsr_pair_reading;
+  logic [PAIRS-1:0] dsr_odd_bank;
+  logic [PAIRS-1:0] dsr_gather_pair;
+  logic [PAIRS-1:0][127:0] dsr_pair_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dsr_pair_reading <= '0;
+      dsr_gather_pair <= '0;
+      dsr_rvalid <= 1'b0;
+    end else begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        dsr_pair_reading[pair] <= dsr_pending & (dsr_bank[2*pair] | dsr_bank[2*pair + 1]);
+      end
+      dsr_gather_pair <= dsr_pair_reading;
+      dsr_rvalid <= |dsr_gather_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      dsr_odd_bank[pair] <= dsr_bank[2*pair + 1];
+    end
+  end
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_dsr_pair
+    logic pair_clk;
+    logic [127:0] data;
+
+    sntl_clock_gate u_pair_gate (
+      .clk(clk),
+      .enable(dsr_pair_reading[pair]),
+      .test_enable(test_enable),
+      .reset(reset),
+      .gated_clk(pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      data <= dsr_odd_bank[pair] ? bank_read_data[2*pair + 1] : bank_read_data[2*pair];
+    end
+
+    assign dsr_pair_data[pair] = data;
+  end
+
+  // gather of the pairs
+  logic dsr_data_clk;
+
+  sntl_clock_gate u_dsr_data_gate (
+    .clk(clk),
+    .enable(|dsr_gather_pair),
+    .test_enable(test_enable),
+    .reset(reset),
+    .gated_clk(dsr_data_clk)
+  );
+
+  always_ff @(posedge dsr_data_clk) begin
+    logic [127:0] gathered;
+    gathered = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      gathered = gathered | (dsr_pair_data[pair] & {128{dsr_gather_pair[pair]}});
+    end
+    dsr_rdata <= gathered;
   end
 
 endmodule

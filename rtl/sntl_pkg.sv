@@ -10,7 +10,7 @@ package sntl_pkg;
   localparam int CQ_CREDITS = 256;
 
   // descriptor-store read port
-  localparam int DSR_LATENCY = 3;
+  localparam int DSR_LATENCY = 4;
 
   // scan
   localparam int SCAN_CHAINS = 24;

@@ -6,7 +6,7 @@ module sntl_tb;
   localparam int MAX_REQUESTS = 16384;
   localparam int MAX_FRAGMENTS = 65536;
   localparam int CREDITS = 256;
-  localparam int DSR_LATENCY = 3;
+  localparam int DSR_LATENCY = 4;
   localparam logic [5:0] NODE = 6'd21;
 
   // a reset synchronizer asserts within three edges of its input falling and releases three edges after

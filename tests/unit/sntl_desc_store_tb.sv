@@ -141,7 +141,7 @@ module sntl_desc_store_tb #(
         dsr_expected.push_back(memory[dsr_addr]);
         dsr_address_queue.push_back(dsr_addr);
         reading[dsr_addr]++;
-        dsr_due.push_back(cycle_count + 3);
+        dsr_due.push_back(cycle_count + 4);
         dsr_reads++;
       end
       for (int engine = 0; engine < N_ENGINES; engine++) begin

@@ -356,7 +356,7 @@ module sntl_request_path_tb
           @(posedge clk);
           #1;
           dsr_valid = 1'b0;
-          repeat (2) @(posedge clk);
+          repeat (3) @(posedge clk);
           #1;
           if (!dsr_rvalid) fail("no read data");
           if (dsr_rdata !== item.entry[entry]) fail($sformatf("record %0d entry %0d holds %h, expected %h", records_seen, entry, dsr_rdata, item.entry[entry]));
@@ -387,20 +387,20 @@ module sntl_request_path_tb
   int fetch_time [$];
   logic [127:0] fetch_expected [$];
   logic [127:0] fetch_due [$];
-  logic [2:0] fetch_pipe;
+  logic [3:0] fetch_pipe;
   int fetched;
 
   always @(posedge clk) begin
     if (reset) begin
       fetch_pipe <= '0;
     end else if (WORKLOAD) begin
-      fetch_pipe <= {fetch_pipe[1:0], dsr_valid & dsr_ready};
+      fetch_pipe <= {fetch_pipe[2:0], dsr_valid & dsr_ready};
       if (dsr_valid & dsr_ready) begin
         fetch_due.push_back(fetch_expected.pop_front());
         void'(fetch_address.pop_front());
         void'(fetch_time.pop_front());
       end
-      if (fetch_pipe[2]) begin
+      if (fetch_pipe[3]) begin
         fetched++;
         if (!dsr_rvalid) fail("no read data");
         else if (dsr_rdata !== fetch_due[0]) fail($sformatf("fetched entry %h, expected %h", dsr_rdata, fetch_due[0]));
