@@ -106,7 +106,7 @@ The plan was reviewed by readers who had no part in it, working concrete cases t
 Changes after the review
 ------------------------
 
-The RTL missed the locked throughput goals, and four changes to the architecture followed. They are listed below with the case that forced each one. These changes have not yet had an independent review.
+The RTL missed the locked throughput goals, and the changes C1 to C5 to the architecture followed. C6 came from the first placement. They are listed below with the case that forced each one. These changes have not yet had an independent review.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,13 @@ The RTL missed the locked throughput goals, and four changes to the architecture
      - The scan walk is chained into a second walk of the same request with no flush, in which each list fragment writes its list entries, then its CID entry, and queues its record, and each record waits only for its own list writes.
      - split unit testbench (rewrite throughput check, 4.56 cycles a request at two engines), testbench run cuts (5.018 cycles a request)
 
-The workload's figures (4.002 a request and 2.001 a fragment) sit at the floor of four beats a request and miss their goals by the phase of the measurement window.
+   * - C6
+     - After placement the east read port's gather from the eight store macros into ``dsr_rdata`` missed setup by 249 ps at SS with ideal clocks, on 1,155 endpoints, because the macros' derated clock-to-output leaves too little of the period for 173 um and an eight-way select.
+     - serious
+     - Each facing pair of banks captures the read data in a register in its channel, and the four pair registers are gathered into ``dsr_rdata`` a cycle later. The port's latency becomes exactly four cycles, within the five of the requirements.
+     - descriptor store unit testbench (latency check), request path unit testbench, testbench runs workload and dsr_full, placement of the new netlist
+
+Before C6 the workload measured 4.002 cycles a request and 2.001 a fragment, at the floor of four beats a request. With C6 the signoff bench's workload run measures 4.000 and 1.998, which meet the goals with no margin.
 
 Review of the changes
 ---------------------

@@ -33,6 +33,7 @@ OP_WAIT_RESPONSES = 0x0C
 OP_PASS = 0x0E
 OP_IN_FLIGHT = 0x0F
 OP_TWIN = 0x10
+OP_SCAN = 0x11
 OP_END = 0xFF
 
 # ring flags
@@ -286,6 +287,15 @@ class Script:
                               (NVME_ERRORS, "nvme_errors")]:
             self.ring(address, expect=self.counters[name])
 
+    def scan_store(self, forbidden):
+        """Read every entry of the descriptor store through dsr_ and fail on any of these values."""
+        if len(forbidden) > 3:
+            raise ValueError("at most three values a scan")
+        value = len(forbidden) << 408
+        for index, entry in enumerate(forbidden):
+            value |= entry << 128 * index
+        self.emit(OP_SCAN, value)
+
     def bogus(self, cid, count=1):
         self.emit(OP_BOGUS, cid | count << 32)
         self.counters["dropped"] += count
@@ -377,6 +387,17 @@ def run_commands(script):
     script.wait_idle()
     script.command(2, cdb_rw(model.READ16, lba, 4096), buffers(0x6000_0000, [262144] * 8))
     script.wait_idle()
+
+    # descriptors past the eighth are consumed without being written, so none may show up in the store
+    late = [(0x5CA7_0000_1000, 0x1230), (0x5CA7_0000_2000, 0x4560)]
+    descriptors = [model.data_descriptor(0x7A00_0000 + (n << 12), 4096) for n in range(8)]
+    descriptors += [model.data_descriptor(address, length) for address, length in late]
+    script.command(1, cdb_rw(model.READ10, 900, 8), descriptors)
+    ranges = [model.unmap_descriptor(200 + n, 1) for n in range(8)] + [model.unmap_descriptor(0x5CA7, 7)]
+    script.command(1, cdb_unmap(9), ranges)
+    script.wait_idle()
+    forbidden = [model.sgl_descriptor(address, length, model.SGL_DATA_BLOCK) for address, length in late]
+    script.scan_store(forbidden + [7 << 32 | 0x5CA7 << 64])
     script.check_counters()
 
 
@@ -422,6 +443,11 @@ def run_cuts(script):
         read_write(script, 5, model.READ10, 24, [3 * 2048 + 1024] * 7 + [8192], align=4, offset=offset)
         read_write(script, 5, model.WRITE10, 24, [1536 * 2, 2048 * 3, 1024 * 9, 2048 * 5, 2048 * 3, 2048 * 3,
                                                    1024 * 5, 1024 * 11], align=4, offset=offset)
+
+    # rewritten lists of six and seven entries, whose middle entries take the difference of two prefix sums
+    for number in range(4):
+        read_write(script, 0, model.READ10 if number % 2 else model.WRITE10, 24, [1536] * 8, align=16)
+        read_write(script, 0, model.WRITE10 if number % 2 else model.READ10, 14, [1024] * 8, align=16)
 
     # every fragment inside one descriptor
     read_write(script, 2, model.WRITE10, 12, [2048, 4096])

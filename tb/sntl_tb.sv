@@ -32,6 +32,7 @@ module sntl_tb;
   localparam logic [7:0] OP_PASS = 8'h0e;
   localparam logic [7:0] OP_IN_FLIGHT = 8'h0f;
   localparam logic [7:0] OP_TWIN = 8'h10;
+  localparam logic [7:0] OP_SCAN = 8'h11;
   localparam logic [7:0] OP_END = 8'hff;
 
   // ring operation flags
@@ -236,8 +237,10 @@ module sntl_tb;
 
   // requests whose last completion has been sent, oldest first
   localparam int ANSWER_LIMIT = 1000;
+  localparam int QUIET_LIMIT = 64;
   int answer_queue [$];
   longint answer_cycle [$];
+  int rsp_quiet_cycles = 0;
 
   task automatic close_request(input int request, input int state);
     if (request_state[request] inside {STATE_QUEUED, STATE_SENDING, STATE_SENT}) begin
@@ -381,14 +384,16 @@ module sntl_tb;
     end
 
     // a response whose last completion went out long ago must be offered whatever rsp_ready does,
-    // because a source may not wait for ready before it raises valid
+    // because a source may not wait for ready before it raises valid. Behind a mostly stalled sink
+    // the queue of earlier responses can hold it that long, so only a quiet rsp_valid fails.
     while (answer_queue.size() > 0 && request_state[answer_queue[0]] inside {STATE_DONE, STATE_LOST}) begin
       void'(answer_queue.pop_front());
       void'(answer_cycle.pop_front());
     end
-    if (answer_queue.size() > 0 && !rsp_valid && cycle - answer_cycle[0] > ANSWER_LIMIT) begin
-      fail($sformatf("id %0d completed %0d cycles ago and rsp_valid is low (rsp_ready %0b)",
-                     request_head[answer_queue[0]], cycle - answer_cycle[0], rsp_ready));
+    rsp_quiet_cycles = rsp_valid ? 0 : rsp_quiet_cycles + 1;
+    if (answer_queue.size() > 0 && rsp_quiet_cycles > QUIET_LIMIT && cycle - answer_cycle[0] > ANSWER_LIMIT) begin
+      fail($sformatf("id %0d completed %0d cycles ago and rsp_valid has been low for %0d cycles (rsp_ready %0b)",
+                     request_head[answer_queue[0]], cycle - answer_cycle[0], rsp_quiet_cycles, rsp_ready));
       void'(answer_queue.pop_front());
       void'(answer_cycle.pop_front());
     end
@@ -563,6 +568,7 @@ module sntl_tb;
   typedef struct {
     bit valid;
     bit checked;
+    bit scan;
     bit first;
     int fragment;
     int entry;
@@ -576,6 +582,13 @@ module sntl_tb;
   // first read after a core reset, taken in the first cycle in which dsr_ready is high
   int first_reads_accepted = 0;
   int first_reads_returned = 0;
+
+  // a scan of the whole store for entries that must never have been written
+  localparam int STORE_ENTRIES = 2048;
+  int scan_next = 0;
+  int scan_left = 0;
+  int scan_returned = 0;
+  logic [127:0] scan_forbidden [$];
 
   always @(posedge clk) begin
     read_t accepted;
@@ -591,6 +604,7 @@ module sntl_tb;
     end
     dsr_ready_seen = rst_n && dsr_ready;
     accepted.checked = driven_read.checked;
+    accepted.scan = driven_read.scan;
     accepted.fragment = driven_read.fragment;
     accepted.entry = driven_read.entry;
     accepted.address = dsr_addr;
@@ -599,8 +613,8 @@ module sntl_tb;
     end
     if (rst_n) begin
       if (dsr_rvalid !== read_pipe[DSR_LATENCY - 1].valid) begin
-        fail($sformatf("dsr_rvalid %0b, expected %0b three cycles after acceptance%s", dsr_rvalid,
-                       read_pipe[DSR_LATENCY - 1].valid,
+        fail($sformatf("dsr_rvalid %0b, expected %0b at %0d cycles after acceptance%s", dsr_rvalid,
+                       read_pipe[DSR_LATENCY - 1].valid, DSR_LATENCY,
                        read_pipe[DSR_LATENCY - 1].first ? " of the first read after reset" : ""));
       end else if (dsr_rvalid && read_pipe[DSR_LATENCY - 1].checked) begin
         read_t done;
@@ -618,6 +632,14 @@ module sntl_tb;
         if (done.entry == fragment_list_length(done.fragment) - 1 && request_state[request] != STATE_LOST) begin
           fragment_fetched(done.fragment);
         end
+      end else if (dsr_rvalid && read_pipe[DSR_LATENCY - 1].scan) begin
+        foreach (scan_forbidden[index]) begin
+          if (dsr_rdata === scan_forbidden[index]) begin
+            fail($sformatf("dsr_ read of %03h returned %032h, which must never be written",
+                           read_pipe[DSR_LATENCY - 1].address, dsr_rdata));
+          end
+        end
+        scan_returned++;
       end
       if (dsr_rvalid && read_pipe[DSR_LATENCY - 1].valid && read_pipe[DSR_LATENCY - 1].first) begin
         first_reads_returned++;
@@ -639,15 +661,25 @@ module sntl_tb;
         dsr_valid <= 1'b1;
         dsr_addr <= fetch.address;
         driven_read.checked = 1'b1;
+        driven_read.scan = 1'b0;
         driven_read.fragment = fetch.fragment;
         driven_read.entry = fetch.entry;
+      end else if (rst_n && scan_left > 0) begin
+        dsr_valid <= 1'b1;
+        dsr_addr <= 11'(scan_next);
+        driven_read.checked = 1'b0;
+        driven_read.scan = 1'b1;
+        scan_next++;
+        scan_left--;
       end else if (dummy_reads != 0) begin
         dsr_valid <= 1'b1;
         dsr_addr <= 11'($urandom);
         driven_read.checked = 1'b0;
+        driven_read.scan = 1'b0;
       end else begin
         dsr_valid <= 1'b0;
         driven_read.checked = 1'b0;
+        driven_read.scan = 1'b0;
       end
     end
   end
@@ -1267,6 +1299,26 @@ module sntl_tb;
           if (response_events < longint'(op[31:0])) begin
             fail($sformatf("only %0d of %0d responses", response_events, op[31:0]));
           end
+          word++;
+        end
+        OP_SCAN: begin
+          int waited;
+          scan_forbidden.delete();
+          for (int index = 0; index < int'(op[415:408]); index++) begin
+            scan_forbidden.push_back(op[128*index +: 128]);
+          end
+          scan_next = 0;
+          scan_returned = 0;
+          scan_left = STORE_ENTRIES;
+          waited = 0;
+          while (scan_returned < STORE_ENTRIES && waited < 4 * STORE_ENTRIES) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (scan_returned < STORE_ENTRIES) begin
+            fail($sformatf("store scan returned %0d of %0d entries", scan_returned, STORE_ENTRIES));
+          end
+          scan_left = 0;
           word++;
         end
         OP_TWIN: begin
