@@ -6,6 +6,7 @@ OUT ?= build/sntl
 export OUT
 export TOP := sntl
 include flow/settings.mk
+include flow/finish.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
@@ -14,6 +15,7 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -threads $(THREADS) -exit
 DERATES := build/constraints/derates.sdc
 SETTINGS := flow/settings.mk
+FINISH := flow/finish.mk
 # overrides from the command line change the stamps too
 OVERRIDES := $(CORE_UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) $(PLACE_DENSITY) $(RTL_FILES)
 # Each stage depends only on the stamp of its inputs, which changes with their content and never with their dates.
@@ -21,7 +23,7 @@ STAMP := flow/stamp.sh
 # a stage keeps its whole log and shows the tail when it fails
 logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
-.PHONY: synth scan floorplan pdn place congestion picture ci-flow early check-floorplan model bench vectors formal ci FORCE
+.PHONY: synth scan floorplan pdn place cts grt route eco final signoff congestion picture ci-flow early check-floorplan model bench vectors xcheck formal ci FORCE
 FORCE:
 
 synth: $(OUT)/synth.v
@@ -97,6 +99,79 @@ $(OUT)/4_placed.odb: $(OUT)/detail.hash
 	$(call logged,$(OPENROAD) flow/place_timing.tcl,$(OUT)/4_placed.log)
 	cat $(OUT)/reports/4_placed_slack.rpt $(OUT)/reports/4_placed_units.rpt
 
+# clock tree, port budgets after the tree, setup and hold repair at both corners
+cts: $(OUT)/5_cts.odb
+$(OUT)/gates.hash: FORCE | $(OUT)/4_placed.odb
+	@$(STAMP) $@ $(OUT)/4_placed.odb flow/clone_gates.py $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+$(OUT)/5_0_gates.odb: $(OUT)/gates.hash
+	$(call logged,$(OPENROAD_PYTHON) flow/clone_gates.py,$(OUT)/5_0_gates.log)
+	grep '^gates:' $(OUT)/5_0_gates.log | tail -1
+
+$(OUT)/cts.hash: FORCE | $(OUT)/5_0_gates.odb $(DERATES)
+	@$(STAMP) $@ $(OUT)/5_0_gates.odb flow/cts.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+$(OUT)/5_cts.odb: $(OUT)/cts.hash
+	$(call logged,$(OPENROAD) flow/cts.tcl,$(OUT)/5_cts.log)
+	grep '^cts:' $(OUT)/5_cts.log
+	cat $(OUT)/reports/5_cts_slack.rpt
+
+# global route with repair, detailed route
+grt: $(OUT)/6_1_grt.odb
+route: $(OUT)/6_2_routed.odb
+$(OUT)/grt.hash: FORCE | $(OUT)/5_cts.odb
+	@$(STAMP) $@ $(OUT)/5_cts.odb flow/route_global.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+$(OUT)/6_1_grt.odb: $(OUT)/grt.hash
+	$(call logged,$(OPENROAD) flow/route_global.tcl,$(OUT)/6_1_grt.log)
+	grep -A12 'Final congestion report' $(OUT)/6_1_grt.log | tail -13
+	cat $(OUT)/reports/6_1_slack.rpt
+
+$(OUT)/drt.hash: FORCE | $(OUT)/6_1_grt.odb
+	@$(STAMP) $@ $(OUT)/6_1_grt.odb flow/route_detail.tcl flow/kit_corners.tcl $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+$(OUT)/6_2_routed.odb: $(OUT)/drt.hash
+	$(call logged,$(OPENROAD) flow/route_detail.tcl,$(OUT)/6_2_routed.log)
+	grep -E 'DRT-0199|Total wire length|Number of violations' $(OUT)/6_2_routed.log | tail -4
+
+# repair on extracted parasitics of the routed database, as an incremental route
+eco: $(OUT)/6_3_eco.odb
+$(OUT)/6_2_routed.spef: $(OUT)/6_2_routed.odb
+	$(call logged,EXTRACT_DB=6_2_routed.odb EXTRACT_SPEF=6_2_routed.spef $(OPENROAD) flow/extract.tcl,$(OUT)/6_2_extract.log)
+$(OUT)/eco.hash: FORCE | $(OUT)/6_2_routed.spef
+	@$(STAMP) $@ $(OUT)/6_2_routed.odb $(OUT)/6_2_routed.spef flow/eco.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+$(OUT)/6_3_eco.odb: $(OUT)/eco.hash
+	$(call logged,$(OPENROAD) flow/eco.tcl,$(OUT)/6_3_eco.log)
+	grep -E '^eco:|Number of violations' $(OUT)/6_3_eco.log | tail -3
+	cat $(OUT)/reports/6_3_slack_before_eco.rpt
+
+# fill and the final views
+final: $(OUT)/final.gds
+$(OUT)/final.hash: FORCE | $(OUT)/6_3_eco.odb
+	@$(STAMP) $@ $(OUT)/6_3_eco.odb flow/finish.tcl flow/gds.py flow/kit_corners.tcl $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+$(OUT)/final.odb: $(OUT)/final.hash
+	$(call logged,$(OPENROAD) flow/finish.tcl,$(OUT)/7_final.log)
+$(OUT)/final.gds: $(OUT)/final.odb
+	$(call logged,klayout -zz -r flow/gds.py -rd def_file=$(OUT)/final.def -rd top=$(TOP) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" -rd gds="$(CELL_GDS)" -rd empty="fakeram.*" -rd out=$(OUT)/final_stream.gds,$(OUT)/7_gds.log)
+	mv $(OUT)/final_stream.gds $@
+	grep '^gds:' $(OUT)/7_gds.log
+
+$(OUT)/final.png: $(OUT)/final.odb flow/picture.py
+	klayout -zz -r flow/picture.py -rd design_name=$(TOP) -rd layout=$(OUT)/final.def -rd png=$@ -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)"
+
+# the level from a clean checkout to GDS, judged by signoff and by the project's own checks
+# Every check runs even after a failure, and the target fails if any did.
+UTILIZATION_RANGE := --min 50 --max 65
+signoff: $(OUT)/final.gds $(OUT)/final.png | $(DERATES)
+	status=0; \
+	signoff run signoff/sntl.toml -j $(THREADS) -D out=$(OUT) --out build/signoff/sntl || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_utilization.py $(OUT)/final.odb $(UTILIZATION_RANGE) || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_vt_share.py $(OUT)/final.odb --max-slvt 32 || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_scan_chains.py $(OUT)/final.odb --scopes $(OUT)/synth_scopes.txt \
+	    --report $(OUT)/reports/scan_chains.rpt || status=1; \
+	python3 scripts/check_scan_shift.py $(OUT)/final.v --work $(OUT)/scan_shift || status=1; \
+	sh scripts/check_clock_slew.tcl $(OUT)/final.odb --threads $(THREADS) --report $(OUT)/reports/clock_slew.rpt || status=1; \
+	$(OPENROAD_PYTHON) scripts/report_clock_trunks.py $(OUT)/final.odb --output $(OUT)/reports/clock_trunks.rpt || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
+
 # trial global route and picture of the placement
 $(OUT)/reports/4_placed_congestion.rpt: $(OUT)/4_placed.odb
 	$(call logged,$(OPENROAD) flow/congestion.tcl,$(OUT)/4_placed_congestion.log)
@@ -130,6 +205,10 @@ vectors:
 bench: vectors
 	signoff run signoff/sntl.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
+# no control output unknown after reset, in a four-state simulation
+xcheck:
+	tests/xcheck/run.sh build/xcheck
+
 # proof of the decoder's range check, outside CI
 formal:
 	mkdir -p build/formal
@@ -141,3 +220,7 @@ ci: vectors
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) early
+
+# any OpenROAD script with the flow's settings, for a look at a database
+run-tcl:
+	$(OPENROAD) $(SCRIPT)

@@ -57,7 +57,8 @@ for net, sinks in nets:
             y = sum(point[1] for point in points) // len(points)
             buffer.setLocation(x, y)
             buffer.setPlacementStatus("PLACED")
-            branch = odb.dbNet_create(block, name)
+            # a net may not share its instance's name in the Verilog netlist
+            branch = odb.dbNet_create(block, f"{name}_net")
             branch.setSigType("SIGNAL")
             buffer.findITerm("Y").connect(branch)
             for iterm in group:

@@ -37,6 +37,13 @@ main = sorted((inst for inst in cells if prop(inst, "domain") == "clk"), key=cur
 if len(ring) + len(main) != len(cells):
     sys.exit("stitch: a scan flop has no clock domain")
 
+def port(name):
+    for bterm in block.getBTerms():
+        if bterm.getName().replace("\\", "") == name:
+            return bterm
+    sys.exit(f"stitch: no port {name}")
+
+
 # lengths within one cell of each other; the ring flops lead chain 0
 total = len(cells)
 lengths = [total // chains + (1 if index < total % chains else 0) for index in range(chains)]
@@ -49,6 +56,14 @@ for index, length in enumerate(lengths):
     else:
         members = main[taken: taken + length]
         taken += length
+    # a chain ends at whichever of its ends lies nearer its scan_out pin, so the func mode output path is short
+    if index > 0:
+        pin = port(f"scan_out[{index}]").getBBox()
+        def distance(inst):
+            box = inst.getBBox()
+            return abs(box.xMin() - pin.xMin()) + abs(box.yMin() - pin.yMin())
+        if distance(members[0]) < distance(members[-1]):
+            members.reverse()
     # a synchronizer's first stage may not end a chain, since its capture would then be observed directly
     while prop(members[-1], "scan") == "sync_first_stage":
         members[-1], members[-2] = members[-2], members[-1]
@@ -85,13 +100,6 @@ def place_near(inst, anchor):
     origin = anchor.getLocation()
     inst.setLocation(origin[0], origin[1])
     inst.setPlacementStatus("PLACED")
-
-
-def port(name):
-    for bterm in block.getBTerms():
-        if bterm.getName().replace("\\", "") == name:
-            return bterm
-    sys.exit(f"stitch: no port {name}")
 
 
 def drop_if_unused(inst):

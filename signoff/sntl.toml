@@ -1,10 +1,16 @@
 include = "signoff/sntl.limits.toml"
+# about 230,000 instances after routing, so every tool gets four times its usual time
+patience = 4
 design = "design.json"
 
+# the flow's output folder; -D out=build/OTHER judges another build
+[vars]
+out = "build/sntl"
+
 [files]
-synth = "build/sntl/synth.v"
-odb = "build/sntl/final.odb"
-gds = "build/sntl/final.gds"
+synth = "$out/synth.v"
+odb = "$out/final.odb"
+gds = "$out/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,26 @@
+# Settings of the stages from the clock tree to GDS.
+# They live apart from flow/settings.mk so that a change here reruns only those stages.
+export FF_LIBS := $(call corner_libs,FF)
+
+# clock tree
+# SLVT buffers give the shortest insertion delay; the SRAMs join the register tree after it is built.
+export CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE ?= 20
+export CTS_CLUSTER_DIAMETER ?= 40
+export CTS_MACRO_DIAMETER ?= 30
+export CLOCK_NDR := CLK_2W2S
+export CLOCK_TRUNK_LAYERS := M5-M7
+export CLOCK_LEAF_LAYERS := M2-M4
+# hold repair margin at the fast corner, in ps
+export HOLD_MARGIN_PS ?= 15
+export HOLD_BUFFER := BUFx2_ASAP7_75t_R
+
+# routing and finishing
+export FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+export ROUTE_ITERATIONS ?= 64
+export CELL_GDS := $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export ROUTE_ADJUSTMENT ?= 0.25
+# registers behind each copy of a clock gate
+export GATE_GROUP ?= 64
+export GATE_CELL := ICGx3_ASAP7_75t_L
