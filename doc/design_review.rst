@@ -106,7 +106,7 @@ The plan was reviewed by readers who had no part in it, working concrete cases t
 Changes after the review
 ------------------------
 
-The RTL missed the locked throughput goals, and the changes C1 to C5 to the architecture followed. C6 came from the first placement. They are listed below with the case that forced each one. These changes have not yet had an independent review.
+The RTL missed the locked throughput goals, and the changes C1 to C5 to the architecture followed. C6 and C7 came from the first placements. They are listed below with the case that forced each one. These changes have not yet had an independent review.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +149,12 @@ The RTL missed the locked throughput goals, and the changes C1 to C5 to the arch
      - serious
      - Each facing pair of banks captures the read data in a register in its channel, and the four pair registers are gathered into ``dsr_rdata`` a cycle later. The port's latency becomes exactly four cycles, within the five of the requirements.
      - descriptor store unit testbench (latency check), request path unit testbench, testbench runs workload and dsr_full, placement of the new netlist
+
+   * - C7
+     - With C6 in place, the placement on the same outline missed setup by 155 ps at SS with ideal clocks on 105 endpoints, all on the split engines' read data, which took the same eight-way gather across the store into each engine's data register.
+     - serious
+     - Each engine's read data is registered per facing pair in the channel and gathered a cycle later, with its valid and tag delayed to match. The engines match read data by tag, so an engine read returns in t + 4 at the earliest. The split unit testbench shows one more cycle as the most the engines can absorb (3.56 cycles a request at t + 4, 4.08 at t + 6).
+     - descriptor store unit testbench (latency check), split and request path unit testbenches, testbench runs workload and cuts (3.998 and 5.013 cycles a request)
 
 Before C6 the workload measured 4.002 cycles a request and 2.001 a fragment, at the floor of four beats a request. With C6 the signoff bench's workload run measures 4.000 and 1.998, which meet the goals with no margin.
 

@@ -342,57 +342,6 @@ module sntl_desc_store #(
     .read_data(bank_read_data)
   );
 
-  // engine read data, registered from the bank that was read
-  logic [N_ENGINES-1:0] engine_reading;
-  logic [N_ENGINES-1:0][BANKS-1:0] engine_read_bank;
-  logic [N_ENGINES-1:0][3:0] engine_read_tag_issued;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      engine_reading <= '0;
-      engine_read_data_valid <= '0;
-    end else begin
-      engine_reading <= read_granted;
-      engine_read_data_valid <= engine_reading;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int engine = 0; engine < N_ENGINES; engine++) begin
-      engine_read_bank[engine] <= read_bank_queue[engine][0];
-      engine_read_tag_issued[engine] <= read_tag_queue[engine][0];
-    end
-  end
-
-  function automatic logic [127:0] select_bank(input logic [BANKS-1:0][127:0] data, input logic [BANKS-1:0] select);
-    select_bank = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      select_bank = select_bank | (data[bank] & {128{select[bank]}});
-    end
-  endfunction
-
-  for (genvar engine = 0; engine < N_ENGINES; engine++) begin : g_read_data
-    logic data_clk;
-    logic [127:0] data;
-    logic [3:0] tag;
-
-    sntl_clock_gate u_data_gate (
-      .clk(clk),
-      .enable(engine_reading[engine]),
-      .test_enable(test_enable),
-      .reset(reset),
-      .gated_clk(data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-      data <= select_bank(bank_read_data, engine_read_bank[engine]);
-      tag <= engine_read_tag_issued[engine];
-    end
-
-    assign engine_read_data[engine] = data;
-    assign engine_read_data_tag[engine] = tag;
-  end
-
   // East read data is registered once per facing pair (banks 2 * pair and
   // 2 * pair + 1, whose pins face one channel) and only then gathered into
   // dsr_rdata, because an eight-way gather straight from the macros cannot
@@ -462,6 +411,91 @@ module sntl_desc_store #(
       gathered = gathered | (dsr_pair_data[pair] & {128{dsr_gather_pair[pair]}});
     end
     dsr_rdata <= gathered;
+  end
+
+  // Engine read data takes the same two steps as the east port, a register
+  // per facing pair in the channel and a gather a cycle later, with valid and
+  // tag delayed to match. The engines match data to their reads by tag and
+  // never count on the latency.
+  logic [N_ENGINES-1:0][PAIRS-1:0] engine_pair_reading;
+  logic [N_ENGINES-1:0][PAIRS-1:0] engine_odd_bank;
+  logic [N_ENGINES-1:0][PAIRS-1:0] engine_gather_pair;
+  logic [N_ENGINES-1:0][3:0] engine_read_tag_issued;
+  logic [N_ENGINES-1:0][3:0] engine_read_tag_pair;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_pair_reading <= '0;
+      engine_gather_pair <= '0;
+      engine_read_data_valid <= '0;
+    end else begin
+      for (int engine = 0; engine < N_ENGINES; engine++) begin
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          engine_pair_reading[engine][pair] <= read_granted[engine] & (read_bank_queue[engine][0][2*pair] | read_bank_queue[engine][0][2*pair + 1]);
+        end
+        engine_read_data_valid[engine] <= |engine_gather_pair[engine];
+      end
+      engine_gather_pair <= engine_pair_reading;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < N_ENGINES; engine++) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        engine_odd_bank[engine][pair] <= read_bank_queue[engine][0][2*pair + 1];
+      end
+      engine_read_tag_issued[engine] <= read_tag_queue[engine][0];
+      engine_read_tag_pair[engine] <= engine_read_tag_issued[engine];
+    end
+  end
+
+  for (genvar engine = 0; engine < N_ENGINES; engine++) begin : g_read_data
+    logic [PAIRS-1:0][127:0] pair_data;
+
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+      logic pair_clk;
+      logic [127:0] captured;
+
+      sntl_clock_gate u_pair_gate (
+        .clk(clk),
+        .enable(engine_pair_reading[engine][pair]),
+        .test_enable(test_enable),
+        .reset(reset),
+        .gated_clk(pair_clk)
+      );
+
+      always_ff @(posedge pair_clk) begin
+        captured <= engine_odd_bank[engine][pair] ? bank_read_data[2*pair + 1] : bank_read_data[2*pair];
+      end
+
+      assign pair_data[pair] = captured;
+    end
+
+    // gather of the pairs
+    logic data_clk;
+    logic [127:0] data;
+    logic [3:0] tag;
+
+    sntl_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(|engine_gather_pair[engine]),
+      .test_enable(test_enable),
+      .reset(reset),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      logic [127:0] gathered;
+      gathered = '0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        gathered = gathered | (pair_data[pair] & {128{engine_gather_pair[engine][pair]}});
+      end
+      data <= gathered;
+      tag <= engine_read_tag_pair[engine];
+    end
+
+    assign engine_read_data[engine] = data;
+    assign engine_read_data_tag[engine] = tag;
   end
 
 endmodule

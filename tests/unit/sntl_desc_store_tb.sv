@@ -4,6 +4,7 @@ module sntl_desc_store_tb #(
 );
 
   localparam int WRITERS = N_ENGINES + 2;
+  localparam int ENGINE_READ_LATENCY = 4;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -59,6 +60,9 @@ module sntl_desc_store_tb #(
   int dsr_due [$];
   logic [127:0] engine_expected [N_ENGINES][16];
   bit engine_busy [N_ENGINES][16];
+  int engine_issued [N_ENGINES][16];
+  int engine_latency_shortest = 1 << 30;
+  int engine_latency_longest = 0;
 
   int errors;
   int cycle_count;
@@ -158,6 +162,7 @@ module sntl_desc_store_tb #(
           engine_expected[engine][engine_read_tag[engine]] = memory[engine_read_address[engine]];
           engine_address[engine][engine_read_tag[engine]] = engine_read_address[engine];
           engine_busy[engine][engine_read_tag[engine]] = 1'b1;
+          engine_issued[engine][engine_read_tag[engine]] = cycle_count;
           reading[engine_read_address[engine]]++;
           engine_reads++;
         end
@@ -200,7 +205,13 @@ module sntl_desc_store_tb #(
       end
     end
     if (dsr_expected.size() != 0) fail("read port data missing");
-    $display("read port %0d, engine reads %0d, writes %0d", dsr_reads, engine_reads, writes);
+
+    // shortest latency, set by uncontended reads
+    if (engine_latency_shortest != ENGINE_READ_LATENCY) begin
+      fail($sformatf("shortest engine read latency %0d, expected %0d", engine_latency_shortest, ENGINE_READ_LATENCY));
+    end
+    $display("read port %0d, engine reads %0d, writes %0d, engine read latency %0d to %0d cycles",
+             dsr_reads, engine_reads, writes, engine_latency_shortest, engine_latency_longest);
     if (errors == 0) begin
       $display("PASS sntl_desc_store");
     end else begin
@@ -232,6 +243,13 @@ module sntl_desc_store_tb #(
         if (engine_read_data_valid[engine]) begin
           if (!engine_busy[engine][engine_read_data_tag[engine]]) fail("engine data for an idle tag");
           if (engine_read_data[engine] !== engine_expected[engine][engine_read_data_tag[engine]]) fail("engine read data wrong");
+          if (engine_busy[engine][engine_read_data_tag[engine]]) begin
+            int latency;
+            latency = cycle_count - engine_issued[engine][engine_read_data_tag[engine]];
+            if (latency < ENGINE_READ_LATENCY) fail($sformatf("engine read data after %0d cycles", latency));
+            if (latency < engine_latency_shortest) engine_latency_shortest = latency;
+            if (latency > engine_latency_longest) engine_latency_longest = latency;
+          end
           engine_busy[engine][engine_read_data_tag[engine]] = 1'b0;
           reading[engine_address[engine][engine_read_data_tag[engine]]]--;
         end
