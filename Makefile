@@ -224,3 +224,6 @@ ci: vectors
 # any OpenROAD script with the flow's settings, for a look at a database
 run-tcl:
 	$(OPENROAD) $(SCRIPT)
+
+run-python:
+	$(OPENROAD_PYTHON) $(SCRIPT) $(ARGS)

@@ -4,7 +4,7 @@ export FF_LIBS := $(call corner_libs,FF)
 
 # clock tree
 # SLVT buffers give the shortest insertion delay; the SRAMs join the register tree after it is built.
-export CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE ?= 20
 export CTS_CLUSTER_DIAMETER ?= 40

@@ -39,7 +39,7 @@ export CORE_WIDTH ?=
 export CORE_HEIGHT ?=
 export CORE_MARGIN := 2.16
 export MACRO_HALO := 5.0
-export DS_CHANNEL := 24.0
+export DS_CHANNEL := 25.0
 export MIN_ROW_WIDTH := 14.0
 # placement density in the macro channels, in percent (0 for a soft blockage)
 export CHANNEL_DENSITY ?= 40

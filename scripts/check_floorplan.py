@@ -60,6 +60,12 @@ else:
             gap = um(right.getBBox().xMin() - left.getBBox().xMax())
             if gap < channel - 0.3:
                 fail(f"channel {gap:.2f} um between {left.getName()} and {right.getName()}")
+            # the channel holds the pair's read registers, so it needs rows of its own
+            middle = (left.getBBox().xMax() + right.getBBox().xMin()) // 2
+            height = (left.getBBox().yMin() + left.getBBox().yMax()) // 2
+            if not any(row.getBBox().xMin() <= middle <= row.getBBox().xMax() and row.getBBox().yMin() <= height <= row.getBBox().yMax()
+                       for row in block.getRows()):
+                fail(f"no row in the channel between {left.getName()} and {right.getName()}")
 for inst in macros:
     box = inst.getBBox()
     for other in macros:
