@@ -216,7 +216,8 @@ formal:
 
 # the README's test command
 ci: vectors
-	signoff run signoff/sntl.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/sntl.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) xcheck
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) early

@@ -31,15 +31,20 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+set_case_analysis 0 [get_ports scan_en]
 report_clock_skew > $reports/5_cts_skew_before_repair.rpt
 report_worst_slack -max > $reports/5_cts_slack_before_repair.rpt
 report_worst_slack -min >> $reports/5_cts_slack_before_repair.rpt
+unset_case_analysis [get_ports scan_en]
 
 repair_design
 detailed_placement
 estimate_parasitics -placement
+# setup is repaired in mode func, where the scan enable is low
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_PASSES)
-repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}] -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}]
 detailed_placement
 optimize_mirroring
 global_connect
@@ -70,6 +75,8 @@ foreach net [$block getNets] {
 }
 puts "cts: $trunk trunk nets under $::env(CLOCK_NDR), $leaf leaf nets"
 
+# reports in mode func
+set_case_analysis 0 [get_ports scan_en]
 report_clock_skew > $reports/5_cts_skew.rpt
 report_clock_skew >> $reports/5_cts_skew.rpt
 report_worst_slack -max > $reports/5_cts_slack.rpt

@@ -21,6 +21,7 @@ export FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_
 export ROUTE_ITERATIONS ?= 64
 export CELL_GDS := $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export ROUTE_ADJUSTMENT ?= 0.25
+export ROUTE_CONGESTION_ITERATIONS ?= 20
 # registers behind each copy of a clock gate
 export GATE_GROUP ?= 64
 export GATE_CELL := ICGx3_ASAP7_75t_L

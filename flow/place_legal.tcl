@@ -19,34 +19,58 @@ foreach blockage [$block getBlockages] {
 }
 
 # Buffers that repair_design put on nets across the descriptor store lie inside its macros, out of reach of
-# the legalizer's window. Each cell inside a macro's halo is moved to the nearest edge of the halo.
+# the legalizer's window. Each cell inside a macro's halo is moved in the shortest of the four directions that
+# clears every halo, since the halos of stacked macros overlap.
 set core [$block getCoreArea]
 set far [expr {1 << 30}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc inside {x y} {
+    foreach box $::hard {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return $box
+        }
+    }
+    return ""
+}
+
 set moved 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [$inst getLocation] x y
-    foreach box $hard {
-        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-        set width [[$inst getMaster] getWidth]
-        set steps [list [expr {$x - [$box xMin] + $width}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin] + $row_height}] [expr {[$box yMax] - $y}]]
-        # a halo on the core edge has no room beyond it
-        if {[$box xMin] <= [$core xMin]} { lset steps 0 $far }
-        if {[$box xMax] >= [$core xMax]} { lset steps 1 $far }
-        if {[$box yMin] <= [$core yMin]} { lset steps 2 $far }
-        if {[$box yMax] >= [$core yMax]} { lset steps 3 $far }
-        set nearest [lindex [lsort -integer -indices $steps] 0]
-        switch $nearest {
-            0 { set x [expr {[$box xMin] - $width}] }
-            1 { set x [$box xMax] }
-            2 { set y [expr {[$box yMin] - $row_height}] }
-            3 { set y [$box yMax] }
-        }
-        $inst setLocation $x $y
-        incr moved
-        break
+    lassign [$inst getLocation] x0 y0
+    set width [[$inst getMaster] getWidth]
+    # port buffers can sit on the pin, beyond the core edge
+    set x0 [expr {min(max($x0, [$core xMin]), [$core xMax] - $width)}]
+    set y0 [expr {min(max($y0, [$core yMin]), [$core yMax] - $row_height)}]
+    if {[inside $x0 $y0] eq ""} {
+        $inst setLocation $x0 $y0
+        continue
     }
+    set best ""
+    set best_step $far
+    foreach direction {left right down up} {
+        set x $x0
+        set y $y0
+        while {[set box [inside $x $y]] ne ""} {
+            switch $direction {
+                left { set x [expr {[$box xMin] - $width}] }
+                right { set x [expr {[$box xMax] + 1}] }
+                down { set y [expr {[$box yMin] - $row_height}] }
+                up { set y [expr {[$box yMax] + 1}] }
+            }
+        }
+        if {$x < [$core xMin] || $x + $width > [$core xMax] || $y < [$core yMin] || $y + $row_height > [$core yMax]} continue
+        set step [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$step < $best_step} {
+            set best_step $step
+            set best [list $x $y]
+        }
+    }
+    if {$best eq ""} {
+        error "legal: no way out of the halos for [$inst getName]"
+    }
+    $inst setLocation {*}$best
+    incr moved
 }
 puts "legal: $moved cells moved out of macro halos"
 
