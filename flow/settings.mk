@@ -34,9 +34,10 @@ export LOCKUP_CELL := DLLx1_ASAP7_75t_L
 # floorplan
 export CORE_UTILIZATION ?= 52
 export CORE_ASPECT := 1.6
-# set both to the frozen outline in um to pin it, for example 215.568 345.6
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+# Outline frozen with the RTL: the scan netlist's 24,198.9 um2 of cells and 21,201.0 um2 of macros at 52%,
+# 1.6 times as tall as wide, snapped to 8 sites and 8 rows. The die is 238.032 x 378.000 um (89,976.1 um2).
+export CORE_WIDTH ?= 233.712
+export CORE_HEIGHT ?= 373.68
 export CORE_MARGIN := 2.16
 export MACRO_HALO := 5.0
 export DS_CHANNEL := 25.0

@@ -20,3 +20,5 @@ placed_setup_repair,aa71b664,placement with setup repair,-530.6,-6052,9.3,,,2647
 placed_slew_setup_repair,aa71b664,placement with slew and setup repair,-501.0,-6041,9.3,541,,26681,placed_timing.rst
 ci_delay_mapping_8_threads,17b3a202 with uncommitted changes,early sign-off (partial pass),,,,,,21180,ci_flow_delay_mapping.rst
 placed_port_fixes,0b8b307,placement with slew and setup repair,-249.2,-59609,9.6,133,,27251,placed_timing_port_fixes.rst
+placed_c6_read_port,c94e941,placement with slew and setup repair,-155.3,-6071,9.8,,,,placed_read_registers.rst
+placed_c7_engine_reads,cb77732,placement with slew and setup repair,-51.4,-1783,9.5,,,,placed_read_registers.rst
