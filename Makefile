@@ -107,10 +107,15 @@ $(OUT)/5_0_gates.odb: $(OUT)/gates.hash
 	$(call logged,$(OPENROAD_PYTHON) flow/clone_gates.py,$(OUT)/5_0_gates.log)
 	grep '^gates:' $(OUT)/5_0_gates.log | tail -1
 
-$(OUT)/cts.hash: FORCE | $(OUT)/5_0_gates.odb $(DERATES)
+$(OUT)/tree.hash: FORCE | $(OUT)/5_0_gates.odb $(DERATES)
 	@$(STAMP) $@ $(OUT)/5_0_gates.odb flow/cts.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+$(OUT)/5_1_tree.odb: $(OUT)/tree.hash
+	$(call logged,$(OPENROAD) flow/cts.tcl,$(OUT)/5_1_tree.log)
+
+$(OUT)/cts.hash: FORCE | $(OUT)/5_1_tree.odb $(DERATES)
+	@$(STAMP) $@ $(OUT)/5_1_tree.odb flow/cts_repair.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES)
 $(OUT)/5_cts.odb: $(OUT)/cts.hash
-	$(call logged,$(OPENROAD) flow/cts.tcl,$(OUT)/5_cts.log)
+	$(call logged,$(OPENROAD) flow/cts_repair.tcl,$(OUT)/5_cts.log)
 	grep '^cts:' $(OUT)/5_cts.log
 	cat $(OUT)/reports/5_cts_slack.rpt
 
@@ -122,7 +127,6 @@ $(OUT)/grt.hash: FORCE | $(OUT)/5_cts.odb
 $(OUT)/6_1_grt.odb: $(OUT)/grt.hash
 	$(call logged,$(OPENROAD) flow/route_global.tcl,$(OUT)/6_1_grt.log)
 	grep -A12 'Final congestion report' $(OUT)/6_1_grt.log | tail -13
-	cat $(OUT)/reports/6_1_slack.rpt
 
 $(OUT)/drt.hash: FORCE | $(OUT)/6_1_grt.odb
 	@$(STAMP) $@ $(OUT)/6_1_grt.odb flow/route_detail.tcl flow/kit_corners.tcl $(SETTINGS) $(FINISH) -- $(OVERRIDES)

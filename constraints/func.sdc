@@ -46,13 +46,18 @@ set_output_delay {*}$core -max 720 $north_out
 set_output_delay {*}$core -min 0 $north_out
 
 # clk, south: scan ports, which only shift in mode shift, at 40% of the core period
-set_input_delay {*}$core -max 444 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# scan_in[0] feeds the ring_clk flops at the head of chain 0, so it is timed against ring_clk.
+set scan_core_in {}
+for {set chain 1} {$chain < 24} {incr chain} {
+    lappend scan_core_in [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}$core -max 444 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
 set_output_delay {*}$core -max 444 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # ring_clk, south: register ring at 40% of the ring period
-set ring_in [get_ports {ring_node_id[*] ring_in_valid ring_in_frame[*]}]
+set ring_in [get_ports {ring_node_id[*] ring_in_valid ring_in_frame[*] scan_in[0]}]
 set ring_out [get_ports {ring_out_valid ring_out_frame[*]}]
 set_input_delay {*}$ring -max 4000 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in

@@ -25,3 +25,5 @@ export ROUTE_CONGESTION_ITERATIONS ?= 20
 # registers behind each copy of a clock gate
 export GATE_GROUP ?= 64
 export GATE_CELL := ICGx3_ASAP7_75t_L
+# setup repair after routing stops after this many moves, to bound its run time
+export REPAIR_ITERATIONS ?= 40

@@ -1,4 +1,4 @@
-# Global route, trunk on the clock layers, leaves with the signals.
+# Global route, trunk on the clock layers.
 source flow/kit_corners.tcl
 read_db $::env(OUT)/5_cts.odb
 set ::clock_tree_built 1
@@ -7,20 +7,8 @@ source flow/rc.tcl
 set block [ord::get_db_block]
 set reports $::env(OUT)/reports
 
-# The router gives the clock range to every net that the timer counts as clock, so the clock stops at the
-# drivers of the leaf nets (the clock nets without the trunk's rule), which then route as signals. Timing is
-# not read in this session, and the repair stages before and after it see the whole tree.
-set leaf_drivers {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} { continue }
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-        if {[get_property $pin direction] eq "output"} {
-            lappend leaf_drivers $pin
-        }
-    }
-}
-set_sense -type clock -stop_propagation $leaf_drivers
-puts "route: [llength $leaf_drivers] clock leaf nets routed with the signals"
+# The clock range binds the nets above the leaves, and the leaf nets into register clock pins take the signal
+# range, so the trunk alone is held to M5 to M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 

@@ -1,0 +1,76 @@
+# Legal placement of the tree, port budgets after the tree, setup and hold repair.
+source flow/kit_corners.tcl
+read_db $::env(OUT)/5_1_tree.odb
+read_sdc constraints/func.sdc
+source flow/rc.tcl
+set block [ord::get_db_block]
+set reports $::env(OUT)/reports
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_connect
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+# The scan enable is left free in the flow so that its trees get slew repair and the shift paths hold repair;
+# sign-off holds it in each mode by case analysis.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+set_case_analysis 0 [get_ports scan_en]
+report_clock_skew > $reports/5_cts_skew_before_repair.rpt
+report_worst_slack -max > $reports/5_cts_slack_before_repair.rpt
+report_worst_slack -min >> $reports/5_cts_slack_before_repair.rpt
+unset_case_analysis [get_ports scan_en]
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+# Setup repair here had not finished its first pass after 12 minutes, with 2,630 failing endpoints and most of
+# them on the clock gates' enables, so setup waits for the repair on extracted parasitics after routing.
+repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}]
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# trunk nets under the non-default rule; leaf nets are told apart by their sinks
+create_ndr -name $::env(CLOCK_NDR) -spacing {M5 *2 M6 *2 M7 *2} -width {M5 *2 M6 *2 M7 *2}
+set trunk 0
+set leaf 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set to_buffers 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set load [$iterm getInst]
+        if {![string match clkbuf_* [$load getName]] && ![string match ICG* [[$load getMaster] getName]]} {
+            set to_buffers 0
+            break
+        }
+    }
+    if {$to_buffers} {
+        $net setNonDefaultRule [$block findNonDefaultRule $::env(CLOCK_NDR)]
+        incr trunk
+    } else {
+        incr leaf
+    }
+}
+puts "cts: $trunk trunk nets under $::env(CLOCK_NDR), $leaf leaf nets"
+
+# reports in mode func
+set_case_analysis 0 [get_ports scan_en]
+report_clock_skew > $reports/5_cts_skew.rpt
+report_clock_skew >> $reports/5_cts_skew.rpt
+report_worst_slack -max > $reports/5_cts_slack.rpt
+report_worst_slack -min >> $reports/5_cts_slack.rpt
+report_tns >> $reports/5_cts_slack.rpt
+report_design_area >> $reports/5_cts_slack.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.rpt
+
+write_db $::env(OUT)/5_cts.odb
