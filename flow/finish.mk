@@ -17,7 +17,8 @@ export HOLD_MARGIN_PS ?= 15
 export HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
 # routing and finishing
-export FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# Fill comes after routing, so it is filler alone: decap cells placed then can break spacing to the wires.
+export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export ROUTE_ITERATIONS ?= 64
 export CELL_GDS := $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export ROUTE_ADJUSTMENT ?= 0.25
