@@ -26,6 +26,49 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Scan stitching moved some port buffers next to their chain ends, and others stand beyond a macro from their
+# pin, and repair leaves the net between a port and its buffer alone. Each such port gets a buffer of its own
+# at its pin where rows reach it, so that the long wire becomes an inner net that repair can split.
+set halos {}
+foreach blockage [$block getBlockages] {
+    lappend halos [$blockage getBBox]
+}
+set core [$block getCoreArea]
+set port_buffers 0
+set beside_macros 0
+set failed_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} { continue }
+    set pin [$bterm getBBox]
+    set iterm [lindex [$net getITerms] 0]
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - [$pin xMin]) + abs($y - [$pin yMin]) < 20000} { continue }
+    set px [expr {min(max([$pin xMin], [$core xMin] + 1000), [$core xMax] - 1000)}]
+    set py [expr {min(max([$pin yMin], [$core yMin] + 1000), [$core yMax] - 1000)}]
+    set blocked 0
+    foreach box $halos {
+        if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} { set blocked 1 }
+    }
+    if {$blocked} {
+        incr beside_macros
+        continue
+    }
+    if {[catch {insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(PORT_BUFFER) \
+            -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] \
+            -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers} message]} {
+        puts "eco: no buffer at [$bterm getName]: $message"
+        incr failed_ports
+        continue
+    }
+    incr port_buffers
+}
+puts "eco: $port_buffers port buffers added at their pins, $beside_macros ports beside macros left as they were"
+if {$failed_ports > 0} {
+    puts "eco: $failed_ports port buffers could not be inserted"
+}
 repair_design
 repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}]
 # setup is repaired in mode func, where the scan enable is low
@@ -71,8 +114,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: wires of $touched nets removed"
 global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
-detailed_route -output_drc $reports/6_3_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $reports/6_3_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/6_3_antennas.rpt
 
 write_db $::env(OUT)/6_3_eco.odb

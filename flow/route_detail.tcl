@@ -3,8 +3,9 @@ source flow/kit_corners.tcl
 read_db $::env(OUT)/6_1_grt.odb
 set reports $::env(OUT)/reports
 
-detailed_route -output_drc $reports/6_2_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# the guides keep the trunk on its layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/6_2_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/6_2_antennas.rpt
 report_design_area
 
