@@ -163,9 +163,11 @@ $(OUT)/final.png: $(OUT)/final.odb flow/picture.py
 # the level from a clean checkout to GDS, judged by signoff and by the project's own checks
 # Every check runs even after a failure, and the target fails if any did.
 UTILIZATION_RANGE := --min 50 --max 65
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 signoff: $(OUT)/final.gds $(OUT)/final.png | $(DERATES)
 	status=0; \
-	signoff run signoff/sntl.toml -j $(THREADS) -D out=$(OUT) --out build/signoff/sntl || status=1; \
+	signoff run signoff/sntl.toml -j $(THREADS) -D out=$(OUT) --out build/signoff/sntl $(SIGNOFF_FLAGS) || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_utilization.py $(OUT)/final.odb $(UTILIZATION_RANGE) || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_vt_share.py $(OUT)/final.odb --max-slvt 32 || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_scan_chains.py $(OUT)/final.odb --scopes $(OUT)/synth_scopes.txt \
