@@ -173,7 +173,10 @@ signoff: $(OUT)/final.gds $(OUT)/final.png | $(DERATES)
 	$(OPENROAD_PYTHON) scripts/check_scan_chains.py $(OUT)/final.odb --scopes $(OUT)/synth_scopes.txt \
 	    --report $(OUT)/reports/scan_chains.rpt || status=1; \
 	python3 scripts/check_scan_shift.py $(OUT)/final.v --work $(OUT)/scan_shift || status=1; \
-	sh scripts/check_clock_slew.tcl $(OUT)/final.odb --threads $(THREADS) --report $(OUT)/reports/clock_slew.rpt || status=1; \
+	for mode in func shift; do \
+	    sh scripts/check_clock_slew.tcl $(OUT)/final.odb --threads $(THREADS) --modes $$mode \
+	        --report $(OUT)/reports/clock_slew_$$mode.rpt || status=1; \
+	done; \
 	$(OPENROAD_PYTHON) scripts/report_clock_trunks.py $(OUT)/final.odb --output $(OUT)/reports/clock_trunks.rpt || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
