@@ -116,7 +116,6 @@ $(OUT)/cts.hash: FORCE | $(OUT)/5_1_tree.odb $(DERATES)
 	@$(STAMP) $@ $(OUT)/5_1_tree.odb flow/cts_repair.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES)
 $(OUT)/5_cts.odb: $(OUT)/cts.hash
 	$(call logged,$(OPENROAD) flow/cts_repair.tcl,$(OUT)/5_cts.log)
-	grep '^cts:' $(OUT)/5_cts.log
 	cat $(OUT)/reports/5_cts_slack.rpt
 
 # global route with repair, detailed route
@@ -126,6 +125,7 @@ $(OUT)/grt.hash: FORCE | $(OUT)/5_cts.odb
 	@$(STAMP) $@ $(OUT)/5_cts.odb flow/route_global.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES)
 $(OUT)/6_1_grt.odb: $(OUT)/grt.hash
 	$(call logged,$(OPENROAD) flow/route_global.tcl,$(OUT)/6_1_grt.log)
+	grep '^route:' $(OUT)/6_1_grt.log
 	grep -A12 'Final congestion report' $(OUT)/6_1_grt.log | tail -13
 
 $(OUT)/drt.hash: FORCE | $(OUT)/6_1_grt.odb

@@ -37,29 +37,6 @@ global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
-# trunk nets under the non-default rule; leaf nets are told apart by their sinks
-create_ndr -name $::env(CLOCK_NDR) -spacing {M5 *2 M6 *2 M7 *2} -width {M5 *2 M6 *2 M7 *2}
-set trunk 0
-set leaf 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} { continue }
-    set to_buffers 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { continue }
-        set load [$iterm getInst]
-        if {![string match clkbuf_* [$load getName]] && ![string match ICG* [[$load getMaster] getName]]} {
-            set to_buffers 0
-            break
-        }
-    }
-    if {$to_buffers} {
-        $net setNonDefaultRule [$block findNonDefaultRule $::env(CLOCK_NDR)]
-        incr trunk
-    } else {
-        incr leaf
-    }
-}
-puts "cts: $trunk trunk nets under $::env(CLOCK_NDR), $leaf leaf nets"
 
 # reports in mode func
 set_case_analysis 0 [get_ports scan_en]

@@ -9,7 +9,7 @@ export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE ?= 20
 export CTS_CLUSTER_DIAMETER ?= 40
 export CTS_MACRO_DIAMETER ?= 30
-export CLOCK_NDR := CLK_2W2S
+export CLOCK_NDR := CLK_2S
 export CLOCK_TRUNK_LAYERS := M5-M7
 export CLOCK_LEAF_LAYERS := M2-M4
 # hold repair margin at the fast corner, in ps
@@ -19,7 +19,8 @@ export HOLD_BUFFER := BUFx2_ASAP7_75t_R
 # routing and finishing
 # Fill comes after routing, so it is filler alone: decap cells placed then can break spacing to the wires.
 export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-export ROUTE_ITERATIONS ?= 64
+# the detailed router stops here even with violations left, to bound its run time
+export ROUTE_ITERATIONS ?= 20
 export CELL_GDS := $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export ROUTE_ADJUSTMENT ?= 0.25
 export ROUTE_CONGESTION_ITERATIONS ?= 20
