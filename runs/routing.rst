@@ -1,0 +1,41 @@
+Routing of the frozen netlist
+=============================
+
+The C7 clock-tree database was routed with ``make OUT=build/c7 THREADS=12 grt`` and ``make OUT=build/c7 THREADS=14 route``.
+
+First route: double-width trunk
+-------------------------------
+
+The global route at commit 7d922bf (adjustment 0.25 on M2 to M7, 20 congestion iterations) ended with no overflow on any layer. Pin access took 1 minute 12 seconds at 12 threads.
+
+::
+
+   Layer   Resource   Demand    Usage (%)   Overflow
+   M2      1774251    778790    43.89%      0
+   M3      2438490   1419438    58.21%      0
+   M4      1846813    418525    22.66%      0
+   M5      2041211    494447    24.22%      0
+   M6      1571524    201705    12.83%      0
+   M7      1489110     78603     5.28%      0
+   Total  11161399   3391508    30.39%      0
+
+The detailed route (peak 29.5 GB at 14 threads) went as follows.
+
+========= ============ ==========
+iteration violations   minutes
+========= ============ ==========
+0         104,806      16.0
+1         30,180       14.7
+2         28,860       10.4
+3         6,651        5.9
+4         3,822        3.9
+5         2,805        3.2
+6         2,350        3.2
+========= ============ ==========
+
+After iteration 6, 2,319 of the 2,350 markers were the kit's rect-only rule on M5, and 12 more on M6, all on the double-width clock trunk where its wide wires join vias and narrow stubs. No iteration removed them, and the router would have run 58 more iterations at about three minutes each, so the run was stopped and its database was not saved. The trunk now keeps the default width with double spacing, the rule is set in the global-route stage, and the detailed router stops after 20 iterations.
+
+Second route: double-spacing trunk
+----------------------------------
+
+SECOND_ROUTE

@@ -2,9 +2,9 @@
 
 `sntl` is the virtio-scsi to NVMe request translator of a DPU's storage-emulation tile, one hardened block in ASAP7 for 900 MHz at the SS corner with end-of-life aging. It takes virtio-scsi command requests with their data or UNMAP descriptors on a 256-bit stream, checks them against a 64-entry namespace table, cuts each transfer at the namespace's transfer size and I/O boundary, and issues 64-byte NVMe submission entries with SGL lists held in its own descriptor store, which the SSD side reads back through a port of its own. Out-of-order NVMe completions are merged per request, their status is mapped to SCSI status and sense, and one virtio-scsi response with its used-ring element leaves for each request. It holds 20 SRAM macros and two split engines. The interface is specified in [doc/interface.rst](doc/interface.rst) and the design in [doc/specification.rst](doc/specification.rst).
 
-![placed layout](runs/sntl_placed.png)
+![routed layout](runs/sntl_routed.png)
 
-The block is **not signed off**. The RTL, the testbench and the flow through placement are in place; the clock tree, routing, GDS and the full `signoff` run have not been done, and RTL freeze has not been declared.
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow runs from synthesis through the clock tree, routing, a repair stage on the routed database, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks. The first full run is the baseline, and every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -12,23 +12,23 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 
 | target | limit | measured | run, RTL commit | status |
 |---|---|---|---|---|
-| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -249.2 ps placed (TNS -59,609 ps), set by the read port's data return | placed_port_fixes, 0b8b307 | open |
-| hold at SS and FF | slack at least 0 | +9.6 ps placed at SS, ideal clocks; FF not timed | placed_port_fixes, 0b8b307 | open |
-| maximum transition | 100 ps signals, 70 ps clocks | about 6,500 pins over 100 ps placed, most on the scan-enable trees | placed_port_fixes, 0b8b307 | open |
-| SLVT share | at most 32% of cells | 11.8% placed | placed_port_fixes, 0b8b307 | met |
-| sustained requests | at most 4 cycles a request | 4.002 | signoff bench in CI, 162c69f | open (0.002) |
-| sustained fragments | at most 2 cycles a fragment | 1.999 | signoff bench in CI, 162c69f | met |
-| east-port bound with a cut inside a descriptor | 5 cycles a request | 5.036 (testbench allows 10%) | signoff bench in CI, 162c69f | met |
-| testbench runs | all pass | 11 of 11 | signoff bench in CI, 162c69f | met |
-| mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 100% (20 of 20) | signoff mutants in CI, 162c69f | open |
-| cells | about 50,000 planned, 100,000 in the limits | 176,122 synthesized with buffers (21,592 um2) | placed_port_fixes, 0b8b307 | open |
-| utilization at the floorplan | 52% | 52.0%, core 231.98 x 371.52 um | placed_port_fixes, 0b8b307 | outline not frozen |
-| scan chains | 24, lengths within 2% | 24 of 1,134 to 1,135 flops | placed_port_fixes, 0b8b307 | met |
-| clock trunk on M5 to M7 | at least 90% of trunk length | no tree built | | not run |
-| static IR drop | within 3% per rail | not analysed | | not run |
-| routing, DRC, LVS, GDS | signals on M1 to M7 | trial global route: 133 overflowed edges | placed_port_fixes, 0b8b307 | not run |
-
-What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check by induction on z3 (`make formal`); the RTL at full size with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass; constraints for both modes; and the flow through legal detailed placement, with CI on every landing. What is open: placed setup timing (the read port's eight-way data return across the descriptor store sets the figure, and the free lists' prefetch refill and the split engines follow within 130 ps), transition on the scan-enable trees, the request goal by a window phase of 0.05%, the mutant bar (the six survivors have no effect at the ports that the specification fixes), the cell count, and everything from the clock tree on. The open items of the sign-off command stand in `signoff/pending`.
+| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -51.4 ps placed (TNS -1,783 ps); -328.4 ps after the clock tree, before setup repair (TNS -112.4 ns), set by the clock gates' enables | placed_c7_engine_reads and clock_tree, cb77732 | open |
+| hold at SS and FF | slack at least 0 | -192.9 ps after the tree and hold repair (17,974 endpoints, 22,472 hold buffers), set by skew between gated and ungated registers | clock_tree, cb77732 | open |
+| maximum transition | 100 ps signals, 70 ps clocks | 948 pins over their limit after the tree; 784 clock pins over 70 ps, worst 212 ps (placement parasitics) | clock_tree, cb77732 | open |
+| SLVT share | at most 32% of cells | 11.4% after the tree | clock_tree, cb77732 | met |
+| sustained requests | at most 4 cycles a request | 3.998 | signoff bench, cb77732 | met |
+| sustained fragments | at most 2 cycles a fragment | 1.999 | signoff bench, cb77732 | met |
+| east-port bound with a cut inside a descriptor | 5 cycles a request | 5.013 (testbench allows 10%) | signoff bench, cb77732 | met |
+| testbench runs | all pass | 11 of 11 | signoff bench, cb77732 | met |
+| coverage | 90% of lines and of branches | 99.9% of lines, 99.4% of branches | signoff coverage in CI, fd54aa2 (RTL of cb77732) | met |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 100% (20 of 20) | signoff mutants in CI, fd54aa2 | open |
+| gate-level simulation | every run on both netlists, four starts | 22 of 22 on the clock-tree netlist, which routing does not change | signoff gatesim, cb77732 | met on that netlist |
+| cells | 100,000 planned, 150,000 in the size check (buffers and ties aside) | 166,450 (179,632 with buffers) | signoff size, cb77732 | open |
+| outline | 52% utilization, 1.6 times as tall as wide, at freeze | core 233.712 x 373.680 um, die 238.032 x 378.000 um (89,976.1 um2) | placed_c7_engine_reads, cb77732 | frozen |
+| scan chains | 24, lengths within 2% | 24 of 1,188 to 1,189 flops | check_scan_chains on the tree, cb77732 | met |
+| clock trunk on M5 to M7 | at least 90% of trunk length | second route running | | open |
+| static IR drop | within 3% per rail | not yet run | | open |
+| routing, DRC, LVS, GDS | signals on M2 to M7, no marker | first route stopped at 2,350 markers (rect-only rule on the double-width trunk); second route running | routing, cb77732 | open |
 
 ## Building and testing
 
@@ -36,9 +36,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It generates the testbench's expected results from the reference model (`make vectors`), runs `signoff run signoff/sntl.toml --only lock,design,bench,mutants`, takes the flow through global placement with scan stitched (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), and runs `signoff run --early` on the placed database (`make early`).
+It generates the testbench's expected results from the reference model (`make vectors`), runs `signoff run signoff/sntl.toml --only lock,design,bench,coverage,mutants`, runs the four-state reset check (`make xcheck`), takes the flow through global placement with scan stitched (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), and runs `signoff run --early` on the placed database (`make early`).
 
-Other targets: `make synth`, `scan`, `floorplan`, `pdn`, `place` (each stage saves a database under `build/sntl/` and reruns only when the content of its inputs changes), `make bench`, `make model` (the Murphi models, outside CI), `make formal` (the proof of the decoder's range check, outside CI). `build/` is created by the flow and never committed.
+The whole level, from a clean checkout to GDS and its judgement:
+
+    make signoff
+
+It runs every stage (`synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`), each of which saves a database under `build/sntl/` and reruns only when the content of its inputs changes, then `signoff run signoff/sntl.toml` on both modes and both corners, and the project's own checks: utilization, SLVT share, scan chains, a shift simulation through all 24 chains, the clock-tree slew at every tree pin against 70 ps at each corner and mode, the clock trunk's share on M5 to M7, and the four-state reset check. Every check runs after a failure too, and the target fails if any did. Other targets: `make bench`, `make model` (the Murphi models), `make formal` (the proof of the decoder's range check). `build/` is created by the flow and never committed.
 
 ## Tools
 
