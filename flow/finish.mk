@@ -28,5 +28,5 @@ export ROUTE_CONGESTION_ITERATIONS ?= 20
 export GATE_GROUP ?= 64
 export GATE_CELL := ICGx3_ASAP7_75t_L
 # setup repair after routing stops after this many moves, to bound its run time
-export REPAIR_ITERATIONS ?= 40
+export REPAIR_ITERATIONS ?= 10
 export PORT_BUFFER := BUFx4_ASAP7_75t_L

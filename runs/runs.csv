@@ -22,3 +22,9 @@ ci_delay_mapping_8_threads,17b3a202 with uncommitted changes,early sign-off (par
 placed_port_fixes,0b8b307,placement with slew and setup repair,-249.2,-59609,9.6,133,,27251,placed_timing_port_fixes.rst
 placed_c6_read_port,c94e941,placement with slew and setup repair,-155.3,-6071,9.8,,,,placed_read_registers.rst
 placed_c7_engine_reads,cb77732,placement with slew and setup repair,-51.4,-1783,9.5,,,,placed_read_registers.rst
+clock_tree_c7,cb77732,clock tree with slew and hold repair,-328.4,-112395,-192.9,,,,clock_tree.rst
+clock_tree_no_insertion_delay,cb77732,clock tree before repair (not kept),-365.7,,-213.8,,,,clock_tree.rst
+clock_tree_root_chain_removed,cb77732,clock tree before repair (not kept),-443.8,,-284.4,,,,clock_tree.rst
+global_route_2w2s,cb77732,global route,,,,0,,,routing.rst
+detail_route_2w2s,cb77732,detailed route (stopped after 6 iterations),,,,,2350,,routing.rst
+global_route_2s,cb77732,global route,,,,0,,,routing.rst
