@@ -38,4 +38,24 @@ After iteration 6, 2,319 of the 2,350 markers were the kit's rect-only rule on M
 Second route: double-spacing trunk
 ----------------------------------
 
-SECOND_ROUTE
+The global route at commit 0b342a0, with the trunk at double spacing and default width (716 trunk nets, 2,893 leaf nets), again ended with no overflow on any layer (M2 43.88%, M3 58.23%, M4 22.65%, M5 24.28%, M6 12.85%, M7 5.20%). The detailed route at 15 threads took 52 minutes 55 seconds (peak 30.1 GB) and ended clean.
+
+========= ============ ==========
+iteration violations   minutes
+========= ============ ==========
+0         90,360       16.3
+1         19,739       16.4
+2         16,860       11.7
+3         1,010        5.7
+4         123          1.2
+5         28           0.6
+6         3            0.3
+7, 8      2            0.1
+9         0            0.5
+========= ============ ==========
+
+Signal wire length is 1,963,535 um (M2 355,450, M3 823,946, M4 341,158, M5 283,744, M6 114,304, M7 44,933), with 2,625,317 vias, and nothing is routed above M7.
+
+The trunk-layer report (``scripts/report_clock_trunks.py``) on the routed database finds 92.44% of the 22,031 um of trunk wire on M5 to M7 (M5 49.88%, M6 40.03%, M7 2.52%, M2 to M4 7.56%), above the 90% bound. Its trunk is every clock net whose loads are all clock buffers or gates, 969 nets, which includes the nets into the gate copies; the routing rule went on the 716 nets whose loads are all clock buffers.
+
+Not checked here: the clock trunk's distance from the channel of the 512-bit ``sq_`` bus on the east side, which no script measures, and the layers of the leaf nets.

@@ -28,3 +28,4 @@ clock_tree_root_chain_removed,cb77732,clock tree before repair (not kept),-443.8
 global_route_2w2s,cb77732,global route,,,,0,,,routing.rst
 detail_route_2w2s,cb77732,detailed route (stopped after 6 iterations),,,,,2350,,routing.rst
 global_route_2s,cb77732,global route,,,,0,,,routing.rst
+detail_route_2s,cb77732,detailed route,,,,0,0,,routing.rst
