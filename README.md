@@ -12,23 +12,23 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 
 | target | limit | measured | run, RTL commit | status |
 |---|---|---|---|---|
-| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -51.4 ps placed (TNS -1,783 ps); -328.4 ps after the clock tree, before setup repair (TNS -112.4 ns), set by the clock gates' enables | placed_c7_engine_reads and clock_tree, cb77732 | open |
-| hold at SS and FF | slack at least 0 | -192.9 ps after the tree and hold repair (17,974 endpoints, 22,472 hold buffers), set by skew between gated and ungated registers | clock_tree, cb77732 | open |
-| maximum transition | 100 ps signals, 70 ps clocks | 948 pins over their limit after the tree; 784 clock pins over 70 ps, worst 212 ps (placement parasitics) | clock_tree, cb77732 | open |
-| SLVT share | at most 32% of cells | 11.4% after the tree | clock_tree, cb77732 | met |
+| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -51.4 ps placed; -357.2 ps at SS in func on the routed layout (2,821 endpoints, TNS -147.4 ns), set by the clock gates' enables | signoff baseline, cb77732 | open |
+| hold at SS and FF | slack at least 0 | func: -182.7 ps SS, -147.2 ps FF; shift: -429.5 ps SS, at the ring handshake's synchronizer inputs | signoff baseline, cb77732 | open |
+| maximum transition | 100 ps signals, 70 ps clocks | 13,900 pins over at SS (worst scan_out[12] 848 ps); 593 clock pins over 70 ps, worst 232 ps | signoff baseline and check_clock_slew, cb77732 | open |
+| SLVT share | at most 32% of cells | 11.43% | check_vt_share on the routed layout, cb77732 | met |
 | sustained requests | at most 4 cycles a request | 3.998 | signoff bench, cb77732 | met |
 | sustained fragments | at most 2 cycles a fragment | 1.999 | signoff bench, cb77732 | met |
 | east-port bound with a cut inside a descriptor | 5 cycles a request | 5.013 (testbench allows 10%) | signoff bench, cb77732 | met |
 | testbench runs | all pass | 11 of 11 | signoff bench, cb77732 | met |
 | coverage | 90% of lines and of branches | 99.9% of lines, 99.4% of branches | signoff coverage in CI, fd54aa2 (RTL of cb77732) | met |
 | mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 100% (20 of 20) | signoff mutants in CI, fd54aa2 | open |
-| gate-level simulation | every run on both netlists, four starts | 22 of 22 on the clock-tree netlist, which routing does not change | signoff gatesim, cb77732 | met on that netlist |
+| gate-level simulation | every run on both netlists, four starts | 22 of 22 | signoff baseline, cb77732 | met |
 | cells | 100,000 planned, 150,000 in the size check (buffers and ties aside) | 166,450 (179,632 with buffers) | signoff size, cb77732 | open |
 | outline | 52% utilization, 1.6 times as tall as wide, at freeze | core 233.712 x 373.680 um, die 238.032 x 378.000 um (89,976.1 um2) | placed_c7_engine_reads, cb77732 | frozen |
-| scan chains | 24, lengths within 2% | 24 of 1,188 to 1,189 flops | check_scan_chains on the tree, cb77732 | met |
-| clock trunk on M5 to M7 | at least 90% of trunk length | second route running | | open |
-| static IR drop | within 3% per rail | not yet run | | open |
-| routing, DRC, LVS, GDS | signals on M2 to M7, no marker | first route stopped at 2,350 markers (rect-only rule on the double-width trunk); second route running | routing, cb77732 | open |
+| scan chains | 24, lengths within 2%, shift through all | 24 of 1,188 to 1,189 flops; 2,431 bits shifted through all chains | check_scan_chains and check_scan_shift on the routed layout, cb77732 | met |
+| clock trunk on M5 to M7 | at least 90% of trunk length | 92.44% of 22,031 um | report_clock_trunks on the routed layout, cb77732 | met |
+| static IR drop | within 3% per rail | run not finished | signoff baseline | open |
+| routing, DRC, LVS, GDS | signals on M2 to M7, no marker | detailed route clean after 9 iterations; drc and lvs pass (the kit has no LVS deck: metal traced to the cells' pins); routing check not finished | routing and signoff baseline, cb77732 | open |
 
 ## Building and testing
 
