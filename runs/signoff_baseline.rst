@@ -28,9 +28,16 @@ corners     pass      SS, TT and FF, one RC rule set
 parasitics  pass      every loaded net extracted
 slack       fail      setup func SS -357.2 ps (2,821 endpoints, TNS -147.4 ns), TT -13.2 ps (1); hold func SS -182.7 ps, TT -159.2, FF -147.2; hold shift SS -429.5 ps, TT -352.0, FF -314.5
 electrical  fail      slew: 13,900 pins over at SS, 926 at TT, 582 at FF in each mode; worst scan_out[12] 848 ps
+grid        pass      7 of 7
+power       pass      4 of 4; activity from the workload run without cell delays, SRAMs at 1.0 mW each
+ir          fail      VDD 3.11% (21.8 mV at the core's centre) against 3%, fed over 11 M9 pin shapes; VSS within the limit
+clocks      fail      clock-pin slew at TT 231.6 ps against 60 (328 pins); 8 of 1,146 port registers up to 98.2 ps from the mean arrival against 55.6
+constrained pass      19 of 19
+sdc         pass      23 of 23
+macros      pass      19 of 19
 =========== ========= =====================================================================================================
 
-The checks macros, grid, routing, power, ir, clocks, sdc, constrained, exceptions, goals and record had not finished when this record was written; the README carries their verdicts once the run ends.
+The checks routing, exceptions, goals and record had not finished when this record was written, after 6,600 seconds. The routing check's fresh run of the router's checker, tile by tile, was still going. It had reported corner-spacing markers on M2 in some tiles, which the router's own last iteration did not show.
 
 Own checks
 ----------
