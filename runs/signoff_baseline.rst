@@ -40,7 +40,7 @@ exceptions  pass      10 exceptions, 1,058 endpoints excepted
 goals       pass      3.998 cycles a request, 1.999 a fragment
 =========== ========= =====================================================================================================
 
-The run ended after 7,042 seconds with SIGNOFF FAIL: 21 checks passed, size, rtl, ir, slack, clocks and electrical failed, mutants stayed open, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Each failure now stands in ``signoff/pending`` with its figure, so the next run of the same layout reads OPEN. The run's power is 122.8 mW at the typical corner (``power_mw``), and ``--record`` wrote its main figures to ``runs/signoff.csv``.
+The run ended after 7,042 seconds with SIGNOFF FAIL: 21 checks passed, size, rtl, ir, slack, clocks and electrical failed, mutants stayed open, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Each failure now stands in ``signoff/pending`` with its figure, so a run of the same layout should read OPEN; that was not run again. The run's power is 122.8 mW at the typical corner (``power_mw``), and ``--record`` wrote its main figures to ``runs/signoff.csv``.
 
 Own checks
 ----------
