@@ -4,7 +4,7 @@
 
 ![routed layout](runs/sntl_routed.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow runs from synthesis through the clock tree, routing, a repair stage on the routed database, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks. The first full run (runs/signoff_baseline.rst) ended SIGNOFF FAIL with 21 checks passed; size, rtl, ir, slack, clocks and electrical failed and mutants stayed open, and every miss now stands in `signoff/pending` with its figure. Power on the workload is 122.8 mW at the typical corner.
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow runs from synthesis through the clock tree, routing, a repair stage on the routed database, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks. The first full run (runs/signoff_baseline.rst) ended SIGNOFF FAIL with 21 checks passed; size, rtl, ir, slack, clocks and electrical failed and mutants stayed open, and every miss now stands in `signoff/pending` with its figure. Power on the workload is 122.8 mW at the typical corner. That baseline judged the routed layout without the repair stage after routing, whose incremental route has not finished, and its stages ran as separate make targets rather than as one `make signoff` from a clean checkout.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | static IR drop | within 3% per rail | VDD 3.11% (21.8 mV), VSS within the limit, over the 11 M9 pin shapes | signoff baseline, cb77732 | open |
 | routing, DRC, LVS, GDS | signals on M2 to M7, no marker | detailed route clean after 9 iterations; routing, drc and lvs pass (the kit has no LVS deck: metal traced to the cells' pins) | routing and signoff baseline, cb77732 | met |
 
-What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst), slew, the cell count, the rtl check's unmatched registers and the mutant bar. The repair stage after routing has not yet produced a routed result (runs/eco_after_route.rst).
+What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst), slew, the VDD drop, the cell count, the rtl check's unmatched registers and the mutant bar. The repair stage after routing has not yet produced a routed result (runs/eco_after_route.rst).
 
 ## Building and testing
 
