@@ -952,9 +952,30 @@ module sntl_tb;
   endtask
 
   // reset triggers
+  function automatic int events_due(input int trigger);
+    int due;
+    due = 0;
+    for (int request = 0; request < request_count; request++) begin
+      case (trigger)
+        1: if (request_state[request] inside {STATE_QUEUED, STATE_SENDING}) begin
+          due += request_beats[request] - (request == sending ? sending_beat : 0);
+        end
+        2: if (request_state[request] inside {STATE_QUEUED, STATE_SENDING, STATE_SENT}) begin
+          due += request_response_beats[request] - (request == response_request ? response_beat : 0);
+        end
+        3: if (request_state[request] inside {STATE_QUEUED, STATE_SENDING, STATE_SENT}) begin
+          due += request_fragments[request] - request_issued[request];
+        end
+        default: return -1;
+      endcase
+    end
+    return due;
+  endfunction
+
   task automatic wait_trigger(input int trigger, input int count);
     longint start;
     int waited;
+    int due;
     waited = 0;
     case (trigger)
       1: start = request_beat_events;
@@ -964,6 +985,16 @@ module sntl_tb;
       7: start = completions_sent;
       default: start = 0;
     endcase
+
+    // fail at once on a count beyond what the queued requests still owe, because it could only time out
+    // and the fault lies in the vectors
+    due = events_due(trigger);
+    if (due >= 0 && due < count) begin
+      fail($sformatf("test %s seed %0d: reset trigger %0d waits for %0d events from %0d, but the queued requests owe only %0d",
+                     test_name, seed, trigger, count, start, due));
+      return;
+    end
+
     case (trigger)
       1: while (request_beat_events < start + count && waited < idle_timeout) begin
         @(posedge clk);
@@ -990,8 +1021,8 @@ module sntl_tb;
       default: ;
     endcase
     if (waited >= idle_timeout) begin
-      fail($sformatf("reset trigger %0d (%0d events from %0d) did not come within %0d cycles, %0d credit pulses",
-                     trigger, count, start, idle_timeout, credit_pulses));
+      fail($sformatf("test %s seed %0d: reset trigger %0d (%0d events from %0d) did not come within %0d cycles, %0d credit pulses",
+                     test_name, seed, trigger, count, start, idle_timeout, credit_pulses));
       report_open();
     end
   endtask
@@ -1188,6 +1219,14 @@ module sntl_tb;
     $readmemh($sformatf("tb/vectors/%s.hex", test_name), vectors);
     if (vectors[0][511:504] != OP_MAGIC) begin
       $display("ERROR no vectors for test %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // the seed picks the vectors as well as the bench's own choices, so the two must agree
+    if (int'(vectors[0][63:32]) != seed) begin
+      $display("ERROR vectors for test %s are of seed %0d, and the run asks for seed %0d (tb/gen_vectors.py --seed %0d %s)",
+               test_name, int'(vectors[0][63:32]), seed, seed, test_name);
       $display("BENCH FAIL");
       $finish;
     end
