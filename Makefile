@@ -108,7 +108,7 @@ $(OUT)/5_0_gates.odb: $(OUT)/gates.hash
 	grep '^gates:' $(OUT)/5_0_gates.log | tail -1
 
 $(OUT)/tree.hash: FORCE | $(OUT)/5_0_gates.odb $(DERATES)
-	@$(STAMP) $@ $(OUT)/5_0_gates.odb flow/cts.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+	@$(STAMP) $@ $(OUT)/5_0_gates.odb flow/cts.tcl flow/tree_delay.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES)
 $(OUT)/5_1_tree.odb: $(OUT)/tree.hash
 	$(call logged,$(OPENROAD) flow/cts.tcl,$(OUT)/5_1_tree.log)
 

@@ -11,6 +11,8 @@ design = Design(tech)
 design.readDb(f"{out}/4_placed.odb")
 block = design.getBlock()
 group_size = int(os.environ["GATE_GROUP"])
+# database units across which one gate's registers may spread
+group_span = float(os.environ["GATE_SPAN"]) * block.getDbUnitsPerMicron()
 gate_master = tech.getDB().findMaster(os.environ["GATE_CELL"])
 if gate_master is None:
     sys.exit(f"gates: no master {os.environ['GATE_CELL']}")
@@ -21,16 +23,17 @@ def centre(iterm):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
-# halves along the wider spread until each part fits one gate
+# halves along the wider spread until each part fits one gate, in count and in span
 def split(sinks):
-    if len(sinks) <= group_size:
-        return [sinks]
     points = [centre(iterm) for iterm in sinks]
     xs = [x for x, _ in points]
     ys = [y for _, y in points]
+    spread = max(max(xs) - min(xs), max(ys) - min(ys))
+    if len(sinks) <= group_size and (spread <= group_span or len(sinks) == 1):
+        return [sinks]
     axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
     ordered = [iterm for _, iterm in sorted(zip(points, sinks), key=lambda pair: pair[0][axis])]
-    parts = math.ceil(len(ordered) / group_size)
+    parts = max(2, math.ceil(len(ordered) / group_size))
     cut = len(ordered) * (parts // 2) // parts
     return split(ordered[:cut]) + split(ordered[cut:])
 

@@ -15,5 +15,18 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -macro_clustering_max_diameter $::env(CTS_MACRO_DIAMETER) -apply_ndr none \
-    -repair_clock_nets
+    -repair_clock_nets {*}[expr {$::env(CTS_CLK_NETS) ne "" ? [list -clk_nets $::env(CTS_CLK_NETS)] : {}}]
+
+# delay chains: the gated registers up to the ungated ones, then ring_clk up to clk (flow/tree_delay.tcl)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source flow/rc.tcl
+estimate_parasitics -placement
+source flow/tree_delay.tcl
+if {$::env(GATE_DELAY_MARGIN_PS) ne "off"} {
+    tree_delay_chain gate tree_macro_root tree_gate_gap $::env(TREE_DELAY_CELL) $::env(GATE_DELAY_MARGIN_PS) \
+        $::env(TREE_DELAY_LIMIT)
+}
+tree_delay_chain ring tree_ring_root tree_ring_gap $::env(TREE_DELAY_CELL) $::env(RING_DELAY_MARGIN_PS) \
+    $::env(TREE_DELAY_LIMIT)
 write_db $::env(OUT)/5_1_tree.odb

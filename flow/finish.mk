@@ -9,6 +9,8 @@ export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE ?= 20
 export CTS_CLUSTER_DIAMETER ?= 40
 export CTS_MACRO_DIAMETER ?= 30
+# nets the tree builder buffers; empty for every clock net, gated ones included
+export CTS_CLK_NETS ?=
 export CLOCK_NDR := CLK_2S
 export CLOCK_TRUNK_LAYERS := M5-M7
 export CLOCK_LEAF_LAYERS := M2-M4
@@ -25,8 +27,16 @@ export CELL_GDS := $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$
 export ROUTE_ADJUSTMENT ?= 0.25
 export ROUTE_CONGESTION_ITERATIONS ?= 20
 # registers behind each copy of a clock gate
-export GATE_GROUP ?= 64
+export GATE_GROUP ?= 32
+# um across which one gate copy's registers may spread
+export GATE_SPAN ?= 25
 export GATE_CELL := ICGx3_ASAP7_75t_L
+# delay chains after the tree (flow/tree_delay.tcl): SLVT like the tree's buffers, so that they scale with them
+# across corners; the gated registers' chain is left out with GATE_DELAY_MARGIN_PS = off
+export TREE_DELAY_CELL := BUFx2_ASAP7_75t_SL
+export TREE_DELAY_LIMIT ?= 60
+export GATE_DELAY_MARGIN_PS ?= 10
+export RING_DELAY_MARGIN_PS ?= 20
 # setup repair after routing stops after this many moves, to bound its run time
 export REPAIR_ITERATIONS ?= 10
 export PORT_BUFFER := BUFx4_ASAP7_75t_L
