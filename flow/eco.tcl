@@ -100,10 +100,28 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Nets on new, resized or moved cells lose their wires and are routed again. So do the signal nets of the
-# cells that abut a changed cell in its row: the router gives access points only to the pins of nets that it
-# routes, and the first run of this stage stopped with DRT-1231 at the scan inputs of two unchanged flops whose
-# neighbours had changed and whose nets the router then ripped up. Clock nets keep their wires.
+# Nets on new, resized or moved cells lose their wires and are routed again, first globally.
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} { continue }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} { continue }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+}
+puts "eco: wires of $touched nets on changed cells removed"
+global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+# The signal nets of the cells that abut a changed cell in its row lose their wires too: the router gives
+# access points only to the pins of nets that it routes, and the first run of this stage stopped with DRT-1231
+# at the scan inputs of two unchanged flops whose neighbours had changed and whose nets the router then ripped
+# up. They lose them after the global route, so that they keep the guides of the first one: 110,000 nets
+# without wires kept the incremental global route busy for more than 35 minutes. Clock nets keep their wires.
 set rows [dict create]
 set changed_cells {}
 foreach inst [$block getInsts] {
@@ -121,7 +139,7 @@ dict for {y cells} $rows {
     dict set rows $y $cells
     dict set row_starts $y [lmap cell $cells {lindex $cell 0}]
 }
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
 set rerouted [dict create]
 set neighbours 0
 foreach inst $changed_cells {
@@ -140,7 +158,7 @@ foreach inst $changed_cells {
         foreach iterm [$cell getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} { continue }
-            if {$cell ne $inst && [$net getSigType] eq "CLOCK"} { continue }
+            if {$cell eq $inst || [$net getSigType] eq "CLOCK"} { continue }
             dict set rerouted [$net getName] $net
         }
     }
@@ -153,8 +171,7 @@ dict for {name net} $rerouted {
         incr touched
     }
 }
-puts "eco: wires of $touched nets removed, on [llength $changed_cells] changed cells and $neighbours neighbours"
-global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+puts "eco: wires of $touched more nets removed, on $neighbours neighbours of [llength $changed_cells] changed cells"
 detailed_route -output_drc $reports/6_3_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/6_3_antennas.rpt
 
