@@ -4,7 +4,7 @@
 
 ![routed layout](runs/sntl_routed.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow runs from synthesis through the clock tree, routing, a repair stage on the routed database, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks. The first full run (runs/signoff_baseline.rst) ended SIGNOFF FAIL with 21 checks passed; size, rtl, ir, slack, clocks and electrical failed and mutants stayed open, and every miss now stands in `signoff/pending` with its figure. Power on the workload is 122.8 mW at the typical corner. That baseline judged the routed layout without the repair stage after routing, whose incremental route has not finished, and its stages ran as separate make targets rather than as one `make signoff` from a clean checkout.
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow runs from synthesis through the clock tree, routing, a repair stage on the routed database, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks. The first full run (runs/signoff_baseline.rst) ended SIGNOFF FAIL with 21 checks passed; size, rtl, ir, slack, clocks and electrical failed and mutants stayed open, and every miss now stands in `signoff/pending` with its figure. Power on the workload is 122.8 mW at the typical corner. That baseline judged the routed layout without the repair stage after routing, and its stages ran as separate make targets. A later `make signoff` from a clean checkout of 37bd24d rebuilt every stage to the routed database with the same figures and stopped in the repair stage after routing, on a pin without access (runs/make_signoff_clean.rst). That stage has been changed since, and no `make signoff` has yet reached GDS in one run. The clock gates' copies now stay within 25 um, and delay chains after the tree bring the ring_clk tree up to clk for mode shift. These changes are judged at the tree stage only (runs/clock_tree_gates.rst).
 
 ## Targets and results
 
@@ -13,13 +13,13 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | target | limit | measured | run, RTL commit | status |
 |---|---|---|---|---|
 | setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -51.4 ps placed; -357.2 ps at SS in func on the routed layout (2,821 endpoints, TNS -147.4 ns), set by the clock gates' enables | signoff baseline, cb77732 | open |
-| hold at SS and FF | slack at least 0 | func: -182.7 ps SS, -147.2 ps FF; shift: -429.5 ps SS, at the ring handshake's synchronizer inputs | signoff baseline, cb77732 | open |
-| maximum transition | 100 ps signals, 70 ps clocks | 13,900 pins over at SS (worst scan_out[12] 848 ps); 593 clock pins over 70 ps, worst 232 ps | signoff baseline and check_clock_slew, cb77732 | open |
+| hold at SS and FF | slack at least 0 | func: -182.7 ps SS, -147.2 ps FF; shift: -429.5 ps SS, at the ring handshake's synchronizer inputs. With the ring_clk delay chain, shift hold from ring_clk to clk at the tree stage is -29.7 ps SS and -71.1 ps FF (placement parasitics, not routed) | signoff baseline, cb77732; clock_tree_gates.rst | open |
+| maximum transition | 100 ps signals, 70 ps clocks | 13,900 pins over at SS (worst scan_out[12] 848 ps); 593 clock pins over 70 ps, worst 232 ps. With gate copies bounded in span: 168 clock pins over at the tree stage, worst 146.2 ps, none a register clock pin (placement parasitics, not routed) | signoff baseline and check_clock_slew, cb77732; clock_tree_gates.rst | open |
 | SLVT share | at most 32% of cells | 11.43% | check_vt_share on the routed layout, cb77732 | met |
 | sustained requests | at most 4 cycles a request | 3.998 | signoff bench, cb77732 | met |
 | sustained fragments | at most 2 cycles a fragment | 1.999 | signoff bench, cb77732 | met |
 | east-port bound with a cut inside a descriptor | 5 cycles a request | 5.013 (testbench allows 10%) | signoff bench, cb77732 | met |
-| testbench runs | all pass | 11 of 11 | signoff bench, cb77732 | met |
+| testbench runs | all pass | 11 of 11; all 11 also at seeds 1 to 12 (132 runs, outside the bench's list) | signoff bench, cb77732; f929d3e | met |
 | coverage | 90% of lines and of branches | 99.9% of lines, 99.4% of branches | signoff coverage in CI, fd54aa2 (RTL of cb77732) | met |
 | mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 100% (20 of 20) | signoff mutants in CI, fd54aa2 | open |
 | gate-level simulation | every run on both netlists, four starts | 22 of 22 | signoff baseline, cb77732 | met |
@@ -30,7 +30,7 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | static IR drop | within 3% per rail | VDD 3.11% (21.8 mV), VSS within the limit, over the 11 M9 pin shapes | signoff baseline, cb77732 | open |
 | routing, DRC, LVS, GDS | signals on M2 to M7, no marker | detailed route clean after 9 iterations; routing, drc and lvs pass (the kit has no LVS deck: metal traced to the cells' pins) | routing and signoff baseline, cb77732 | met |
 
-What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst), slew, the VDD drop, the cell count, the rtl check's unmatched registers and the mutant bar. The repair stage after routing has not yet produced a routed result (runs/eco_after_route.rst).
+What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst), slew, the VDD drop, the cell count, the rtl check's unmatched registers and the mutant bar. The repair stage after routing has not yet produced a routed result (runs/eco_after_route.rst, runs/make_signoff_clean.rst).
 
 ## Building and testing
 
