@@ -100,7 +100,10 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Nets on new, resized or moved cells lose their wires and are routed again, first globally.
+# Nets on new, resized or moved cells lose their wires and are routed again.
+# Known fault: on the C7 layout the incremental detailed route stopped with DRT-1231 (no access point) at the
+# scan inputs of unchanged flops, twice (runs/make_signoff_clean.rst). Rerouting the nets of the changed
+# cells' row neighbours as well did not prevent it and doubled the route's work, so it was taken out again.
 set touched 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -115,63 +118,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: wires of $touched nets on changed cells removed"
+puts "eco: wires of $touched nets removed"
 global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
-# The signal nets of the cells that abut a changed cell in its row lose their wires too: the router gives
-# access points only to the pins of nets that it routes, and the first run of this stage stopped with DRT-1231
-# at the scan inputs of two unchanged flops whose neighbours had changed and whose nets the router then ripped
-# up. They lose them after the global route, so that they keep the guides of the first one: 110,000 nets
-# without wires kept the incremental global route busy for more than 35 minutes. Clock nets keep their wires.
-set rows [dict create]
-set changed_cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { continue }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    set name [$inst getName]
-    if {!([dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName])} {
-        lappend changed_cells $inst
-    }
-}
-set row_starts [dict create]
-dict for {y cells} $rows {
-    set cells [lsort -integer -index 0 $cells]
-    dict set rows $y $cells
-    dict set row_starts $y [lmap cell $cells {lindex $cell 0}]
-}
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-set rerouted [dict create]
-set neighbours 0
-foreach inst $changed_cells {
-    set group [list $inst]
-    set box [$inst getBBox]
-    set row [dict get $rows [$box yMin]]
-    set first [lsearch -integer -bisect [dict get $row_starts [$box yMin]] [expr {[$box xMin] - $reach - 20000}]]
-    for {set index [expr {max(0, $first)}]} {$index < [llength $row]} {incr index} {
-        lassign [lindex $row $index] x0 x1 other
-        if {$x0 > [$box xMax] + $reach} { break }
-        if {$x1 < [$box xMin] - $reach || $other eq $inst} { continue }
-        lappend group $other
-        incr neighbours
-    }
-    foreach cell $group {
-        foreach iterm [$cell getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} { continue }
-            if {$cell eq $inst || [$net getSigType] eq "CLOCK"} { continue }
-            dict set rerouted [$net getName] $net
-        }
-    }
-}
-set touched 0
-dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr touched
-    }
-}
-puts "eco: wires of $touched more nets removed, on $neighbours neighbours of [llength $changed_cells] changed cells"
 detailed_route -output_drc $reports/6_3_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/6_3_antennas.rpt
 

@@ -34,4 +34,14 @@ On the extracted parasitics before repair: setup -360.65 ps, TNS -146.82 ns, hol
 
 The detailed route went from 53,249 markers to 9,882 in two iterations (13 minutes each, 36.2 GB peak). In the third it stopped with DRT-1231 at ``u_ring_node.ring_out_frame[54]$_SDFFE_PP0P_/SI`` and ``g_engine[0].u_split.result_bytes[19]$_DFFE_PP_/SI``. Neither cell had changed, but their neighbours had, and the router gives access points only to the pins of the nets that it routes. When it ripped up those flops' nets, it found no access point for them.
 
-The fix (8b9e4ce, then 08f2fda) pads the new cells while they are legalized. It also removes the wires of the signal nets of every cell that abuts a changed cell in its row. A first try removed them before the incremental global route, for every cell within 2 um (110,191 nets). FastRoute's maze routing then ran for more than 35 minutes without finishing, and that run was stopped. The neighbours' wires now go after the global route, within 0.5 um. They keep the guides of the first global route, which the routed database holds for every net.
+Two changes were then tried on the C7 build's routed database (``make -o build/c7/6_2_routed.odb -o build/c7/6_2_routed.spef OUT=build/c7 THREADS=14 eco``). Neither reached a routed result.
+
+* 8b9e4ce padded the new cells while they were legalized. It also removed the wires of the signal nets of every cell within 2 um of a changed cell in its row, before the incremental global route: 110,191 nets. FastRoute's maze routing then ran for more than 35 minutes without finishing, and the run was stopped.
+* 08f2fda removed the neighbours' wires only after the global route, within 0.5 um, so that they kept the guides of the first global route. That was 12,966 nets of changed cells and 45,184 more of 35,609 neighbours. The repair gave the same figures as before: hold -12.2 ps with 12,937 buffers, setup -162.8 ps on 1,584 endpoints. The global route took about 13 minutes. The detailed route went from 117,499 markers to 16,188 in two iterations (14 and 13 minutes, 37.7 GB peak). It then stopped again with DRT-1231, at the scan inputs of two other unchanged flops, ``g_engine[0].u_split.buffer_transfer[37]`` and ``g_engine[0].u_split.buffer_address[1513]``.
+
+So the neighbours are not the cause. Both stops are at scan inputs, where hold repair put most of its buffers. The flop itself is unchanged, but the net on its scan input is new, and the router found no access point for that pin. The neighbour rerouting was taken out again. The padding stays: it is the same as in the tree's legalization, and it did not cause the fault.
+
+The next steps, in order:
+
+1. Run ``pin_access`` on the whole design ahead of the incremental detailed route.
+2. Failing that, route in a session of its own that reads the repaired database, and repeat it with the failing pins' nets unrouted, as often as the log names new ones.

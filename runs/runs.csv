@@ -31,3 +31,4 @@ global_route_2s,cb77732,global route,,,,0,,,routing.rst
 detail_route_2s,cb77732,detailed route,,,,0,0,,routing.rst
 gate_copies_span_25um,cb77732,clock tree after repair,-334.1,-120273,-140.2,,,,clock_tree_gates.rst
 make_signoff_clean,cb77732,repair after routing (stopped: DRT-1231),-163.9,,-12.5,0,9882,,make_signoff_clean.rst
+eco_neighbours_after_grt,cb77732,repair after routing (stopped: DRT-1231),-162.8,,-12.2,,16188,,make_signoff_clean.rst
