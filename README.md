@@ -4,7 +4,7 @@
 
 ![routed layout](runs/sntl_routed.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow runs from synthesis through the clock tree, routing, a repair stage on the routed database, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks. The first full run (runs/signoff_baseline.rst) ended SIGNOFF FAIL with 21 checks passed; size, rtl, ir, slack, clocks and electrical failed and mutants stayed open, and every miss now stands in `signoff/pending` with its figure. Power on the workload is 122.8 mW at the typical corner. That baseline judged the routed layout without the repair stage after routing, and its stages ran as separate make targets. A later `make signoff` from a clean checkout of 37bd24d rebuilt every stage to the routed database with the same figures and stopped in the repair stage after routing, on a pin without access (runs/make_signoff_clean.rst). Two changes to that stage, tried on the same routed database, stopped the same way at other scan inputs. No `make signoff` has yet reached GDS in one run. The clock gates' copies now stay within 25 um, and delay chains after the tree bring the ring_clk tree up to clk for mode shift. These changes are judged at the tree stage only (runs/clock_tree_gates.rst).
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks. The repair stage after routing has not yet finished its route, so only the routed layout without it has reached fill and GDS. The first full run (runs/signoff_baseline.rst) ended SIGNOFF FAIL with 21 checks passed; size, rtl, ir, slack, clocks and electrical failed and mutants stayed open, and every miss now stands in `signoff/pending` with its figure. Power on the workload is 122.8 mW at the typical corner. That baseline judged the routed layout without the repair stage after routing, and its stages ran as separate make targets. A later `make signoff` from a clean checkout of 37bd24d rebuilt every stage to the routed database with the same figures and stopped in the repair stage after routing, on a pin without access (runs/make_signoff_clean.rst). Two changes to that stage, tried on the same routed database, stopped the same way at other scan inputs. No `make signoff` has yet reached GDS in one run. The clock gates' copies now stay within 25 um, and delay chains after the tree bring the ring_clk tree up to clk for mode shift. These changes are judged at the tree stage only (runs/clock_tree_gates.rst).
 
 ## Targets and results
 
