@@ -131,19 +131,25 @@ $(OUT)/6_1_grt.odb: $(OUT)/grt.hash
 $(OUT)/drt.hash: FORCE | $(OUT)/6_1_grt.odb
 	@$(STAMP) $@ $(OUT)/6_1_grt.odb flow/route_detail.tcl flow/kit_corners.tcl $(SETTINGS) $(FINISH) -- $(OVERRIDES)
 $(OUT)/6_2_routed.odb: $(OUT)/drt.hash
-	$(call logged,$(OPENROAD) flow/route_detail.tcl,$(OUT)/6_2_routed.log)
+	$(call logged,ROUTE_DB_IN=6_1_grt.odb ROUTE_DB_OUT=6_2_routed.odb ROUTE_REPORTS=6_2 $(OPENROAD) flow/route_detail.tcl,$(OUT)/6_2_routed.log)
 	grep -E 'DRT-0199|Total wire length|Number of violations' $(OUT)/6_2_routed.log | tail -4
 
-# repair on extracted parasitics of the routed database, as an incremental route
+# repair on extracted parasitics of the routed database, new guides for the changed nets, and a detailed route
+# of the whole block on its guides
 eco: $(OUT)/6_3_eco.odb
 $(OUT)/6_2_routed.spef: $(OUT)/6_2_routed.odb
 	$(call logged,EXTRACT_DB=6_2_routed.odb EXTRACT_SPEF=6_2_routed.spef $(OPENROAD) flow/extract.tcl,$(OUT)/6_2_extract.log)
 $(OUT)/eco.hash: FORCE | $(OUT)/6_2_routed.spef
 	@$(STAMP) $@ $(OUT)/6_2_routed.odb $(OUT)/6_2_routed.spef flow/eco.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES)
-$(OUT)/6_3_eco.odb: $(OUT)/eco.hash
+$(OUT)/6_3_repaired.odb: $(OUT)/eco.hash
 	$(call logged,$(OPENROAD) flow/eco.tcl,$(OUT)/6_3_eco.log)
-	grep -E '^eco:|Number of violations' $(OUT)/6_3_eco.log | tail -3
+	grep -E '^eco:' $(OUT)/6_3_eco.log | tail -4
 	cat $(OUT)/reports/6_3_slack_before_eco.rpt
+$(OUT)/ecoroute.hash: FORCE | $(OUT)/6_3_repaired.odb
+	@$(STAMP) $@ $(OUT)/6_3_repaired.odb flow/route_detail.tcl flow/kit_corners.tcl $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+$(OUT)/6_3_eco.odb: $(OUT)/ecoroute.hash
+	$(call logged,ROUTE_DB_IN=6_3_repaired.odb ROUTE_DB_OUT=6_3_eco.odb ROUTE_REPORTS=6_3 $(OPENROAD) flow/route_detail.tcl,$(OUT)/6_3_route.log)
+	grep -E 'DRT-0199|Total wire length|Number of violations' $(OUT)/6_3_route.log | tail -4
 
 # fill and the final views
 final: $(OUT)/final.gds

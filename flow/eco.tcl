@@ -100,10 +100,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Nets on new, resized or moved cells lose their wires and are routed again.
-# Known fault: on the C7 layout the incremental detailed route stopped with DRT-1231 (no access point) at the
-# scan inputs of unchanged flops, twice (runs/make_signoff_clean.rst). Rerouting the nets of the changed
-# cells' row neighbours as well did not prevent it and doubled the route's work, so it was taken out again.
+# Nets on new, resized or moved cells get new guides from the incremental global route; all other guides stay.
 set touched 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -118,9 +115,22 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: wires of $touched nets removed"
+puts "eco: wires of $touched nets on changed cells removed"
 global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
-detailed_route -output_drc $reports/6_3_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-check_antennas -report_file $reports/6_3_antennas.rpt
 
-write_db $::env(OUT)/6_3_eco.odb
+# An incremental detailed route of the changed nets alone stopped with DRT-1231 (no access point) at the scan
+# inputs of unchanged flops, in iterations after the first, three times on the C7 layout and the clean build
+# (runs/make_signoff_clean.rst); removing the wires of the changed cells' row neighbours as well did not prevent
+# it. Every signal wire is therefore removed, and the next stage routes the whole block again on the guides, as
+# the routed stage did. That costs about as much as the incremental route did before it stopped.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+    }
+}
+puts "eco: wires of all $unrouted routed signal nets removed, to be routed again on their guides"
+write_db $::env(OUT)/6_3_repaired.odb
