@@ -1,0 +1,44 @@
+Supply grid pitch trial for the VDD drop
+========================================
+
+The baseline sign-off run (``runs/signoff_baseline.rst``) read a static drop of 3.11% on VDD against the
+specification's 3%, 21.8 mV at the core's centre, fed over the grid's M9 pin shapes. This trial asks which straps
+carry that drop, before the grid is changed in the flow.
+
+Method
+------
+
+``flow/trials/ir_grid.tcl`` reads the routed layout of the baseline build (``build/c7r/final.odb``), removes the
+supply grid with ``pdngen -ripup``, builds it again with the flow's own rules at other strap pitches, and runs
+OpenROAD's static drop analysis (``analyze_power_grid``, corner slow, supply 0.63 V) on VDD and VSS. That
+analysis is not sign-off's: it takes OpenSTA's default activity (0.304 W in all), gives M8 and M9 the resistance
+of the extraction rules, and places its sources on the M9 pins. Its figures are compared with each other only. Signal
+wires stay as they were; the trial does not route, check spacing or run sign-off on the new grids.
+
+Results
+-------
+
+=================================== ============== ============ ============= ============ =============
+grid (pitch in um)                  VDD M9 pins    VDD worst    VDD mean      VDD worst %  VSS worst %
+=================================== ============== ============ ============= ============ =============
+flow's grid: M5 10.8, M6 10.8,      11             43.3 mV      18.3 mV       6.88         6.06
+M8 21.6, M9 21.6
+M8 and M9 at 10.8                   21             41.5 mV      13.6 mV       6.59         5.95
+M5 at 5.4                           11             28.5 mV      14.6 mV       4.53         3.50
+M5 and M6 at 5.4                    11             19.6 mV      9.4 mV        3.11         2.25
+=================================== ============== ============ ============= ============ =============
+
+
+
+Reading
+-------
+
+* The top mesh is not where the drop is. Twice as many M8 and M9 straps, and nearly twice the M9 pins, lower the
+  worst point by 4% and the mean by 26%.
+* The drop is in the M1 and M2 rails between M5 straps and in the stacks down to them. Halving the M5 pitch lowers
+  the worst point by 34%, and halving M5 and M6 together lowers it by 55%.
+* Scaled to sign-off's 3.11%, these would give about 2.0% and 1.4%. That estimate assumes that sign-off's drop
+  falls in the same proportion, which was not run.
+* A denser M5 costs routing tracks on the layer that carries the clock trunk: a strap pair every 5.4 um takes
+  about 7% of M5. That cost was not measured. The next step is the grid change in ``flow/pdn.tcl``, judged at
+  global route for overflow and then by sign-off's ``ir`` and ``grid`` checks.
