@@ -18,17 +18,16 @@ wires stay as they were; the trial does not route, check spacing or run sign-off
 Results
 -------
 
-=================================== ============== ============ ============= ============ =============
-grid (pitch in um)                  VDD M9 pins    VDD worst    VDD mean      VDD worst %  VSS worst %
-=================================== ============== ============ ============= ============ =============
-flow's grid: M5 10.8, M6 10.8,      11             43.3 mV      18.3 mV       6.88         6.06
-M8 21.6, M9 21.6
-M8 and M9 at 10.8                   21             41.5 mV      13.6 mV       6.59         5.95
-M5 at 5.4                           11             28.5 mV      14.6 mV       4.53         3.50
-M5 and M6 at 5.4                    11             19.6 mV      9.4 mV        3.11         2.25
-=================================== ============== ============ ============= ============ =============
+========================================= =========== ========== ========== =========== ===========
+grid, strap pitch in um                   VDD M9 pins VDD worst  VDD mean   VDD worst % VSS worst %
+========================================= =========== ========== ========== =========== ===========
+flow's grid: M5, M6 10.8; M8, M9 21.6     11          43.3 mV    18.3 mV    6.88        6.06
+M8 and M9 at 10.8                         21          41.5 mV    13.6 mV    6.59        5.95
+M5 at 5.4                                 11          28.5 mV    14.6 mV    4.53        3.50
+M5 and M6 at 5.4                          11          19.6 mV    9.4 mV     3.11        2.25
+========================================= =========== ========== ========== =========== ===========
 
-
+In the last row the M6 straps over the SRAMs are at 5.4 um too.
 
 Reading
 -------
