@@ -4,7 +4,7 @@
 
 ![routed layout](runs/sntl_routed.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks. The repair stage after routing has not yet finished its route, so only the routed layout without it has reached fill and GDS. The first full run (runs/signoff_baseline.rst) ended SIGNOFF FAIL with 21 checks passed; size, rtl, ir, slack, clocks and electrical failed and mutants stayed open, and every miss now stands in `signoff/pending` with its figure. Power on the workload is 122.8 mW at the typical corner. That baseline judged the routed layout without the repair stage after routing, and its stages ran as separate make targets. A later `make signoff` from a clean checkout of 37bd24d rebuilt every stage to the routed database with the same figures and stopped in the repair stage after routing, on a pin without access (runs/make_signoff_clean.rst). Two changes to that stage, tried on the same routed database, stopped the same way at other scan inputs. No `make signoff` has yet reached GDS in one run. The clock gates' copies now stay within 25 um, and delay chains after the tree bring the ring_clk tree up to clk for mode shift. These changes are judged at the tree stage only (runs/clock_tree_gates.rst).
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks. The repair stage after routing has not yet finished a route, so only the routed layout without it has reached fill and GDS. The first full run (runs/signoff_baseline.rst) ended SIGNOFF FAIL with 21 checks passed; size, rtl, ir, slack, clocks and electrical failed and mutants stayed open, and every miss now stands in `signoff/pending` with its figure. Power on the workload is 122.8 mW at the typical corner. That baseline judged the routed layout without the repair stage after routing, and its stages ran as separate make targets. A `make signoff` from a clean checkout of 37bd24d rebuilt every stage to the routed database with the same figures and stopped in the repair stage's incremental route, on a pin without access (runs/make_signoff_clean.rst), and two changes to that stage stopped the same way. The stage now gives the changed nets new guides, removes every signal wire and routes the whole block again in a stage of its own. A `make signoff` from a clean checkout of 73cbcd9, with the clock gates' copies kept within 25 um and the ring_clk delay chain (runs/clock_tree_gates.rst), routed clean before the repair (92,063 markers to 0 in 57 minutes) and repaired hold to -2.7 ps and setup to -204.8 ps on extracted parasitics. Its route after the repair raised no DRT-1231, but it converges slowly: 3,033 markers were left after 12 of its 20 iterations when this was written, so that build has not reached GDS or sign-off (runs/make_signoff_route_again.rst). No `make signoff` has yet reached GDS in one run.
 
 ## Targets and results
 
@@ -12,8 +12,8 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 
 | target | limit | measured | run, RTL commit | status |
 |---|---|---|---|---|
-| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -51.4 ps placed; -357.2 ps at SS in func on the routed layout (2,821 endpoints, TNS -147.4 ns), set by the clock gates' enables | signoff baseline, cb77732 | open |
-| hold at SS and FF | slack at least 0 | func: -182.7 ps SS, -147.2 ps FF; shift: -429.5 ps SS, at the ring handshake's synchronizer inputs. With the ring_clk delay chain, shift hold from ring_clk to clk at the tree stage is -29.7 ps SS and -71.1 ps FF (placement parasitics, not routed) | signoff baseline, cb77732; clock_tree_gates.rst | open |
+| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -51.4 ps placed; -357.2 ps at SS in func on the routed layout (2,821 endpoints, TNS -147.4 ns), set by the clock gates' enables. With the bounded gate copies, the flow's own STA read -371.2 ps (TNS -293.8 ns) on the extracted routed layout and -204.8 ps after the repair stage's setup repair, before its route | signoff baseline, cb77732; make_signoff_route_again.rst | open |
+| hold at SS and FF | slack at least 0 | func: -182.7 ps SS, -147.2 ps FF; shift: -429.5 ps SS, at the ring handshake's synchronizer inputs. With the ring_clk delay chain, shift hold from ring_clk to clk at the tree stage is -29.7 ps SS and -71.1 ps FF (placement parasitics, not routed). The flow's own STA in func read -128.8 ps on the extracted routed layout of the bounded gate copies and -2.7 ps after the repair stage's hold repair, before its route | signoff baseline, cb77732; clock_tree_gates.rst; make_signoff_route_again.rst | open |
 | maximum transition | 100 ps signals, 70 ps clocks | 13,900 pins over at SS (worst scan_out[12] 848 ps); 593 clock pins over 70 ps, worst 232 ps. With gate copies bounded in span: 168 clock pins over at the tree stage, worst 146.2 ps, none a register clock pin (placement parasitics, not routed) | signoff baseline and check_clock_slew, cb77732; clock_tree_gates.rst | open |
 | SLVT share | at most 32% of cells | 11.43% | check_vt_share on the routed layout, cb77732 | met |
 | sustained requests | at most 4 cycles a request | 3.998 | signoff bench, cb77732 | met |
@@ -30,7 +30,7 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | static IR drop | within 3% per rail | VDD 3.11% (21.8 mV), VSS within the limit, over the 11 M9 pin shapes | signoff baseline, cb77732 | open |
 | routing, DRC, LVS, GDS | signals on M2 to M7, no marker | detailed route clean after 9 iterations; routing, drc and lvs pass (the kit has no LVS deck: metal traced to the cells' pins) | routing and signoff baseline, cb77732 | met |
 
-What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst), slew, the VDD drop, the cell count, the rtl check's unmatched registers and the mutant bar. The repair stage after routing has not yet produced a routed result (runs/eco_after_route.rst, runs/make_signoff_clean.rst).
+What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst), slew, the VDD drop, the cell count, the rtl check's unmatched registers and the mutant bar. The repair stage after routing has not yet produced a routed result without markers (runs/eco_after_route.rst, runs/make_signoff_clean.rst, runs/make_signoff_route_again.rst). A trial of the grid's strap pitches puts the VDD drop in the M1 and M2 rails between M5 straps (runs/ir_grid_pitch.rst).
 
 ## Building and testing
 
