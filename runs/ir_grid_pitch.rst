@@ -38,6 +38,12 @@ Reading
   the worst point by 34%, and halving M5 and M6 together lowers it by 55%.
 * Scaled to sign-off's 3.11%, these would give about 2.0% and 1.4%. That estimate assumes that sign-off's drop
   falls in the same proportion, which was not run.
-* A denser M5 costs routing tracks on the layer that carries the clock trunk: a strap pair every 5.4 um takes
-  about 7% of M5. That cost was not measured. The next step is the grid change in ``flow/pdn.tcl``, judged at
-  global route for overflow and then by sign-off's ``ir`` and ``grid`` checks.
+* A denser M5 costs routing tracks on the layer that carries the clock trunk. To see how much, a clone of 17f3f12
+  with only the core grid's M5 pitch in ``flow/pdn.tcl`` set to 5.4 um ran ``make grt THREADS=8``. It reused the
+  synthesis, scan and floorplan databases of the clean build in ``runs/make_signoff_route_again.rst``. Placement
+  and the tree gave that build's figures to the digit, since neither reads the straps. Global route had no overflow on
+  any layer. M5's capacity fell from 2,041,211 to 1,990,065 (2.5%), and its use rose from 24.46% to 25.74%. M3
+  lost 2.1% of its capacity to the new stacks down to M2.
+* That trial stopped at global route. The stacks from M2 to M5, now twice as many, also take pin-access room on M2
+  to M4, where detailed routing is hardest. So the change is not in the flow until a detailed route and sign-off's
+  ``ir`` and ``grid`` checks have judged it.
