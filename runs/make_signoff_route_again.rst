@@ -69,6 +69,7 @@ iteration   markers      routed stage's       minutes         CPU minutes a minu
 10          4,038                             12.7            1.6
 11          3,263                             16.1            1.4
 12          3,033                             18.7            1.4
+13          2,941                             26.3            1.2
 =========== ============ ==================== =============== ============================
 
 From the fourth iteration on, the markers fall by 10 to 20% an iteration while each iteration takes longer and

@@ -33,4 +33,4 @@ gate_copies_span_25um,cb77732,clock tree after repair,-334.1,-120273,-140.2,,,,c
 make_signoff_clean,cb77732,repair after routing (stopped: DRT-1231),-163.9,,-12.5,0,9882,,make_signoff_clean.rst
 eco_neighbours_after_grt,cb77732,repair after routing (stopped: DRT-1231),-162.8,,-12.2,,16188,,make_signoff_clean.rst
 make_signoff_route_again_routed,cb77732,detailed route (extracted; before repair),-371.2,-293812,-128.8,0,0,,make_signoff_route_again.rst
-make_signoff_route_again,cb77732,route after repair (not finished: 3033 markers after iteration 12),-204.8,-161227,-2.7,0,3033,,make_signoff_route_again.rst
+make_signoff_route_again,cb77732,route after repair (not finished: 2941 markers after iteration 13),-204.8,-161227,-2.7,0,2941,,make_signoff_route_again.rst
