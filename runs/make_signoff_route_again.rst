@@ -2,7 +2,7 @@ Make signoff from a clean checkout, with the block routed again after repair
 ==============================================================================
 
 ``make signoff THREADS=14`` ran in a fresh clone of commit 73cbcd9 (RTL cb77732), with its own empty ``build/``,
-from 23:14 on. It had not finished when this record was written (see the route after repair, below). It is the first clean build with the tree of ``runs/clock_tree_gates.rst`` (gate copies of at most 32
+from 23:14 to 04:44, when it was stopped in the route after repair (below). It is the first clean build with the tree of ``runs/clock_tree_gates.rst`` (gate copies of at most 32
 registers within 25 um, and the delay chain at ``ring_clk``) and the first to route the block again after the repair.
 
 Stages
@@ -20,7 +20,7 @@ global route               00:03    no overflow on any layer, 1,808 trunk nets u
 detailed route             01:03    10 iterations, 92,063 markers down to 0, in 57 minutes (peak 29.9 GB)
 extraction                 01:05    ``6_2_routed.spef``
 repair after routing       01:26    see below
-route after repair         running  not finished at the time of this record
+route after repair         stopped  04:44, in iteration 14, with 2,941 markers after iteration 13
 ========================== ======== =================================================================================
 
 Up to the tree's repair, every figure equals that of the tree trial in ``runs/clock_tree_gates.rst`` to the last
@@ -82,15 +82,16 @@ The placement density does not explain it. In 5 um bins, the densest bins of the
 cell area, against 84 to 89% in the same bins of the routed stage, which routed clean; the hold buffers add a few
 cells to each (``flow/trials/cell_density.py`` on both databases).
 
-The 20 iterations allowed would end, at this pace, after the session in which the run was started. The final
-views, the GDS and ``signoff run`` of this build have therefore not run, and the baseline (``runs/signoff_baseline.rst``)
-stays the only sign-off judgement.
+At this pace the six iterations left of the 20 allowed would have taken well over two more hours, beyond the
+session in which the run was started, so the run was stopped at 04:44 in iteration 14. The route wrote no database
+and no marker report. The final views, the GDS and ``signoff run`` of this build did not run, and the baseline
+(``runs/signoff_baseline.rst``) stays the only sign-off judgement.
 
 Next steps
 ----------
 
-* Read the places of the markers once the route ends, and compare them with the port buffers added at their pins,
-  the new hold buffers and the ECO's guides.
+* Find the places of the markers, from a route allowed to end or from a marker report written between
+  iterations, and compare them with the port buffers added at their pins, the new hold buffers and the new guides.
 * Repair hold before the first detailed route, on global-route parasitics, so that the repair after routing is
   small. The tree stage's repair left -140 ps and 17,974 endpoints; the repair after routing, on extracted
   parasitics, reached -2.7 ps with 10,122 buffers.

@@ -4,7 +4,7 @@
 
 ![routed layout](runs/sntl_routed.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks. The repair stage after routing has not yet finished a route, so only the routed layout without it has reached fill and GDS. The first full run (runs/signoff_baseline.rst) ended SIGNOFF FAIL with 21 checks passed; size, rtl, ir, slack, clocks and electrical failed and mutants stayed open, and every miss now stands in `signoff/pending` with its figure. Power on the workload is 122.8 mW at the typical corner. That baseline judged the routed layout without the repair stage after routing, and its stages ran as separate make targets. A `make signoff` from a clean checkout of 37bd24d rebuilt every stage to the routed database with the same figures and stopped in the repair stage's incremental route, on a pin without access (runs/make_signoff_clean.rst), and two changes to that stage stopped the same way. The stage now gives the changed nets new guides, removes every signal wire and routes the whole block again in a stage of its own. A `make signoff` from a clean checkout of 73cbcd9, with the clock gates' copies kept within 25 um and the ring_clk delay chain (runs/clock_tree_gates.rst), routed clean before the repair (92,063 markers to 0 in 57 minutes) and repaired hold to -2.7 ps and setup to -204.8 ps on extracted parasitics. Its route after the repair raised no DRT-1231, but it converges slowly: 2,941 markers were left after 13 of its 20 iterations, each then taking about 26 minutes, when this was written, so that build has not reached GDS or sign-off (runs/make_signoff_route_again.rst). No `make signoff` has yet reached GDS in one run.
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks. The repair stage after routing has not yet finished a route, so only the routed layout without it has reached fill and GDS. The first full run (runs/signoff_baseline.rst) ended SIGNOFF FAIL with 21 checks passed; size, rtl, ir, slack, clocks and electrical failed and mutants stayed open, and every miss now stands in `signoff/pending` with its figure. Power on the workload is 122.8 mW at the typical corner. That baseline judged the routed layout without the repair stage after routing, and its stages ran as separate make targets. A `make signoff` from a clean checkout of 37bd24d rebuilt every stage to the routed database with the same figures and stopped in the repair stage's incremental route, on a pin without access (runs/make_signoff_clean.rst), and two changes to that stage stopped the same way. The stage now gives the changed nets new guides, removes every signal wire and routes the whole block again in a stage of its own. A `make signoff` from a clean checkout of 73cbcd9, with the clock gates' copies kept within 25 um and the ring_clk delay chain (runs/clock_tree_gates.rst), routed clean before the repair (92,063 markers to 0 in 57 minutes) and repaired hold to -2.7 ps and setup to -204.8 ps on extracted parasitics. Its route after the repair raised no DRT-1231, but it converges slowly: 2,941 markers were left after 13 of its 20 iterations, each then taking about 26 minutes, and the run was stopped there, so that build has not reached GDS or sign-off (runs/make_signoff_route_again.rst). No `make signoff` has yet reached GDS in one run.
 
 ## Targets and results
 
