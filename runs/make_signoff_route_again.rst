@@ -93,6 +93,6 @@ Next steps
 * Find the places of the markers, from a route allowed to end or from a marker report written between
   iterations, and compare them with the port buffers added at their pins, the new hold buffers and the new guides.
 * Repair hold before the first detailed route, on global-route parasitics, so that the repair after routing is
-  small. The tree stage's repair left -140 ps and 17,974 endpoints; the repair after routing, on extracted
+  small. The tree stage's repair, with 21,317 buffers for 17,520 failing endpoints, left -140 ps; the repair after routing, on extracted
   parasitics, reached -2.7 ps with 10,122 buffers.
 * Setup is set by the split engines' gate-copy enables, about 1.2 ns of logic into gates clocked 147 ps early.
