@@ -545,7 +545,7 @@ module sntl_tb;
     end
   endtask
 
-  always @(posedge clk) begin
+  task automatic monitor_submissions();
     if (!rst_n || core_in_reset) begin
       held_sq_valid = 1'b0;
     end else begin
@@ -568,7 +568,7 @@ module sntl_tb;
     end else begin
       sq_ready <= 1'b1;
     end
-  end
+  endtask
 
   // descriptor-store reads, checked exactly DSR_LATENCY cycles after acceptance
   typedef struct {
@@ -596,7 +596,7 @@ module sntl_tb;
   int scan_returned = 0;
   logic [127:0] scan_forbidden [$];
 
-  always @(posedge clk) begin
+  task automatic drive_reads();
     read_t accepted;
     accepted.valid = dsr_valid && dsr_ready;
     accepted.first = 1'b0;
@@ -688,10 +688,10 @@ module sntl_tb;
         driven_read.scan = 1'b0;
       end
     end
-  end
+  endtask
 
   // completion engine with its credit count
-  always @(posedge clk) begin
+  task automatic run_completions();
     cq_valid <= 1'b0;
     if (!rst_n || core_in_reset) begin
       if (core_quiet_check && cq_credit) begin
@@ -743,14 +743,14 @@ module sntl_tb;
         end
       end
     end
-  end
+  endtask
 
   // quiet outputs in core reset, and dsr_ready in the first cycle after it. The synchronizer releases
   // at the third edge after rst_n rises and dsr_ready is loaded at the fourth, so the bench, which samples
   // before the edge's updates, first sees it high at the fifth.
   int release_edges = 0;
 
-  always @(posedge clk) begin
+  task automatic check_core_reset();
     if (!rst_n) begin
       release_edges = 0;
     end else if (core_in_reset) begin
@@ -783,7 +783,7 @@ module sntl_tb;
     if (rst_n && !core_in_reset && !enable_written && req_ready) begin
       fail("req_ready high while CONTROL.ENABLE is clear");
     end
-  end
+  endtask
 
   // ring master
   typedef struct {
@@ -1152,12 +1152,25 @@ module sntl_tb;
   longint credit_empty_cycles = 0;
   longint completions_sent = 0;
 
-  always @(posedge clk) begin
+  task automatic count_activity();
     if (req_valid && !req_ready) request_stall_cycles++;
     if (sq_valid) submission_valid_cycles++;
     if (dsr_valid && dsr_ready) read_cycles++;
     if (credits == 0 && completion_queue.size() > 0) credit_empty_cycles++;
     if (cq_valid) completions_sent++;
+  endtask
+
+  // core clock steps
+  // These steps share the read and completion queues, the credit count and core_in_reset through
+  // blocking assignments, so they run from one process in a fixed order. Separate processes would leave
+  // the order to the simulator, and a submission accepted at an edge would then reach dsr_ at that edge
+  // in one build and one edge later in another.
+  always @(posedge clk) begin
+    count_activity();
+    check_core_reset();
+    monitor_submissions();
+    drive_reads();
+    run_completions();
   end
 
   longint mark_stall = 0;
