@@ -11,11 +11,29 @@ file mkdir $reports
 # 70 ps clock limit at SS. The SRAMs and the clock gates share the macro tree, which the builder balances
 # against the register tree. Their clusters are kept small, because the default diameter of 168 um left an
 # SRAM 290 ps behind the registers. The non-default rule goes on the trunk after repair (ODB-0445 otherwise).
+# The builder merges overlapping hard blockages and keeps its taps out of each merged shape's bounding box. The
+# halos of the store's west column and of the two macros beside it overlap, and their box also covers free rows
+# north of them, so the taps of the store region went to its west edge, up to 137 um from their leaves. The halos
+# are lifted while the builder runs.
+set halos {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend halos [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+}
+
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -macro_clustering_max_diameter $::env(CTS_MACRO_DIAMETER) -apply_ndr none \
     -repair_clock_nets {*}[expr {$::env(CTS_CLK_NETS) ne "" ? [list -clk_nets $::env(CTS_CLK_NETS)] : {}}]
+
+foreach halo $halos {
+    lassign $halo x_low y_low x_high y_high soft density
+    set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+    if {$soft} { $blockage setSoft }
+    if {$density > 0} { $blockage setMaxDensity $density }
+}
 
 # delay chains: the gated registers up to the ungated ones, then ring_clk up to clk (flow/tree_delay.tcl)
 set ::clock_tree_built 1

@@ -38,3 +38,4 @@ hold_repair_passes,cb77732,clock tree with slew and hold repair,-333.9,-120218,-
 make_signoff_full_routed,cb77732,detailed route (extracted; before repair),-377.4,-817633,-79.1,0,0,,make_signoff_full.rst
 make_signoff_full,cb77732,route after repair (stopped at its bound of 10 iterations),-330.8,,4.8,,2613,,make_signoff_full.rst
 split_gate_enables_trial,cee9c23,clock tree with slew and hold repair,-363.2,-399420,-27.4,,,,make_signoff_full.rst
+clock_tree_halos,cb77732,clock tree with slew and hold repair,-346.8,-71766,-1.7,,,,clock_tree_halos.rst

@@ -1,0 +1,52 @@
+Clock tree taps in the store region
+===================================
+
+The routed build of ``runs/make_signoff_full.rst`` lost most of its setup TNS in the descriptor store, from read-port
+capture registers clocked about 150 ps after the register tree's mean. Their leaves hang on the last H-tree level
+through long wires, and the taps of that level all stand on one line at x = 70.7 um, west of the store, up to 137 um
+from their leaves. ``clkbuf_6_31__f_clk_regs`` at (70.7, 68.3) drives the leaves at y = 186 um through three repair
+buffers, about 90 ps of added delay.
+
+Cause
+-----
+
+The tree builder merges overlapping hard blockages and keeps a tap out of each merged shape's bounding box, moving it
+to the nearest edge. The halos of the store's west column, the request FIFO and the name-space table overlap, so the
+builder saw one shape (CTS-0201: 7 blockages), and its box, x 70.7 to 135.7 um and y 2.2 to 180.2 um, also covers the
+free rows north of the name-space table. Every tap whose ideal place fell in that box went to its west edge.
+
+Fix
+---
+
+``flow/cts.tcl`` lifts the halo blockages while the builder runs and puts them back after it. The builder then sees
+the 20 macros as 20 shapes, and the taps stay in the channels and beside the macros. The halos have no rows under them,
+so the legalizer keeps cells out of them either way.
+
+Trial
+-----
+
+Both runs started from the gate-copy database of the clean build (``5_0_gates.odb``, RTL cb77732) and ran the tree and
+repair stages with ``make THREADS=4 build/sntl/5_cts.odb``; the first on the flow before the fix, which repeated the
+build's figures to the digit. Arrivals are the register clock pins' slow-corner arrivals from placement parasitics
+on ``5_1_tree.odb``, slack and hold from ``5_cts_slack.rpt`` after slew and hold repair.
+
+=============================================== ============ ============
+figure                                          before       after
+=============================================== ============ ============
+ungated registers, mean / std. dev., ps         504.7 / 14.2 548.4 / 6.2
+ungated registers, 99th percentile / max, ps    564 / 597    560 / 610
+gated registers, mean / std. dev., ps           495.9 / 11.9 547.6 / 16.2
+store read-port registers (667), range, ps      465 to 597   507 to 610
+setup WNS after repair, ps                      -333.94      -346.83
+setup TNS after repair, ns                      -120.22      -71.77
+hold after repair, ps                           -15.54       -1.68
+hold buffers                                    29,604       30,486
+=============================================== ============ ============
+
+The ungated registers' spread halved and setup TNS fell by 40%. The worst path is the split engine's pipe-gate enable
+in both runs (``g_engine[1].u_split.result_multiple`` to ``u_pipe_gate.u_icg_copy81``, about 1.25 ns of enable logic
+and fanout buffers), which no tree change can close; the launching register now arrives 66 ps later, so that path
+is 13 ps worse. The insertion delay rose by about 45 ps, since the builder's latency balancing now aims at later
+branches, among them the store's pair gates in the west channel (573 to 579 ps). A few gated branches remain early,
+such as the configuration registers' gates at 446 ps. The trial stopped at the tree stage; routing, extraction and
+sign-off have not run on it.
