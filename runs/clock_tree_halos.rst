@@ -50,3 +50,24 @@ is 13 ps worse. The insertion delay rose by about 45 ps, since the builder's lat
 branches, among them the store's pair gates in the west channel (573 to 579 ps). A few gated branches remain early,
 such as the configuration registers' gates at 446 ps. The trial stopped at the tree stage; routing, extraction and
 sign-off have not run on it.
+
+The shallow gate enables again
+------------------------------
+
+The split engine's enable path was the reason for the shallower gate enables of cee9c23, which an earlier trial
+rejected because the store's paths got worse. With the halos lifted, the same RTL (``rtl/sntl_split.sv`` of cee9c23)
+ran from synthesis to the tree stage with ``make THREADS=3 build/sntl/5_cts.odb`` on a7ebbd7's flow.
+
+=============================================== ============ ============
+figure                                          a7ebbd7      with cee9c23
+=============================================== ============ ============
+setup WNS at placement (ideal clocks), ps       -51.40       -108.75
+setup TNS at placement, ns                      -1.78        -56.43
+setup WNS after the tree's repair, ps           -346.83      -377.36
+setup TNS after the tree's repair, ns           -71.77       -258.19
+hold after the tree's repair, ps                -1.68        -0.37
+=============================================== ============ ============
+
+The enable paths into the pipe gate leave the worst list, but placement is worse before any clock exists, and after
+the tree the worst paths run from the ``sq_ready`` port into the output gate copies of ``u_sq_out`` (-377.4 ps). The
+change stays out of the RTL, as before.
