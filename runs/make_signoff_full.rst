@@ -121,8 +121,86 @@ with its markers still in the layout.
 
 The sign-off step then started and was stopped at 11:51 to end the session. In the seconds it ran, ``design``
 failed on ``tb/vectors``, which a clean checkout lacks: the ``signoff`` target did not generate the vectors, and now
-depends on ``vectors``. No sign-off figure of this layout exists, and the project's own checks and ``make views``
-did not run on it.
+depends on ``vectors``.
+
+Sign-off of this layout
+-----------------------
+
+The next session ran the sign-off step on the same build folder, at b6834fb as built: ``make vectors``, then
+``make signoff THREADS=8`` from 12:13, which found every stage up to the GDS current and ran ``signoff run`` and the
+project's own checks. The sign-off run took 9,573 seconds and ended with SIGNOFF FAIL. Its ``lock`` item found no locked
+copy beside that clone and was not applicable there. Run from the project's own checkout in the same session, lock
+passed (2 of 2).
+
+=========== ========= ==================================================================================================
+check       verdict   figure or reason
+=========== ========= ==================================================================================================
+size        open      166,450 cells without buffers and ties, at most 150,000
+bench       pass      15 of 15; 3.998 cycles a request, 1.999 a fragment
+design      pass      14 of 14
+structure   pass      7 of 7
+coverage    pass      3 of 3
+crossings   pass      7 of 7
+placement   pass      4 of 4
+equiv       pass      6 of 6 (scan_en = 0)
+mutants     pass      2 of 2
+gatesim     fail      21 of 22: the synthesized netlist's workload runs measured 4.025 cycles a request (limit 4.01)
+rtl         open      2 outputs (``rsp_data[6]``, ``sq_data[317]``), 2,112 registers and 1,088 macro inputs not matched
+drc         fail      3 of 11, all markers in the window of the route after repair (94 M4.S.2, 56 M5.S.2, 25 V4.S, ...)
+lvs         fail      6 of 7: 112 shorts in the same window
+electrical  open      slew: 2,637 pins over at SS, 494 at TT, 364 at FF in each mode; worst the input of a port buffer
+                      added by the repair (814 ps)
+parasitics  pass      3 of 3
+slack       open      setup func SS -266.1 ps (3,511 of 60,330 endpoints, TNS -326.5 ns), TT -22.6 ps (2); hold in
+                      func met at SS, TT and FF; hold shift SS -50.2 ps (1), TT -22.9 ps (2), FF -30.9 ps (2)
+corners     pass      11 of 11
+power       pass      4 of 4; 128.0 mW at TT
+grid        pass      7 of 7
+exceptions  pass      3 of 3 (1,062 endpoints excepted)
+constrained pass      19 of 19
+clocks      open      port skew 128.6 ps at SS (``u_desc_store.dsr_address[10]`` at 617.6 ps against a mean of
+                      489.1, 14 of 1,146 port registers over 55.6 ps); clock-pin slew at TT 196.8 ps (48 pins)
+sdc         pass      23 of 23
+ir          open      VDD 3.27% (22.9 mV), VSS 3.25% (22.7 mV), against 3%
+macros      pass      19 of 19
+routing     fail      3 of 39: cut shorts and spacing in the same window
+goals       pass      2 of 2
+record      fail      the main figures moved from ``runs/signoff.csv`` (setup, hold, cell area, power, excepted
+                      endpoints), which this run did not renew
+=========== ========= ==================================================================================================
+
+Against the baseline (``runs/signoff_baseline.rst``), the repair stage took setup at SS from -357.2 to -266.1 ps,
+hold in func from -182.7 ps to met at every corner, hold in shift from -429.5 to -50.2 ps, and the pins over their
+slew limit at SS from 13,900 to 2,637. What it broke is the window of the route after repair, which fails drc, lvs
+and routing.
+
+* The worst setup path is the split engine's pipe-gate enable, ``g_engine[0].u_split.result_multiple`` to
+  ``u_pipe_gate.u_icg_copy29/ENA``. At TT only ``sq_ready`` into the output gate copies of ``u_sq_out`` misses.
+* The hold misses in shift are the ring handshake's synchronizer inputs (``u_regs.core_in_reset`` to
+  ``u_ring_node.u_core_sync.stage[0]``, ``u_ring_node.access_request`` to ``u_regs.u_request_sync.stage[0]``).
+* The slew misses start at the port buffers that the repair puts at the pins. Their input nets are new, have no
+  extracted parasitics, and the repair judged them without wires (EST-0027), so it left them unbuffered.
+* The port skew and the clock slew come from the store region's late leaves, whose taps stood at the store's west
+  edge (``runs/clock_tree_halos.rst``, where the tree stage now avoids it).
+* The gatesim miss is a race in the testbench, not in the netlist: two processes shared the descriptor-read queue,
+  and the simulator ordered them differently for the synthesized netlist. The testbench now runs them from one
+  process, and every view measures 3.998 (1f7ad8f); gatesim has not run again since.
+
+The project's own checks, in the same ``make signoff``:
+
+=================================== ====== ==============================================================
+script                              result figure
+=================================== ====== ==============================================================
+``check_utilization.py``            pass   60.67% (cells 31,784.0 um2, macros 21,201.0 um2), within 50 to 65%
+``check_vt_share.py``               pass   SLVT 11.82% of 249,011 cells (LVT 72.24%, RVT 15.95%)
+``check_scan_chains.py``            pass   24 chains of 1,188 to 1,189 flops (0.08%), 28,529 scan flops
+``check_scan_shift.py``             pass   2,431 bits through all 24 chains in 1,289 cycles, 6.3 minutes
+``check_clock_slew.tcl``, func      fail   92 pins over 70 ps at SS and 79 at FF, worst 342.7 ps at the input of
+                                           ``clkbuf_leaf_434_clk_regs``, a store leaf fed from the west edge
+``check_clock_slew.tcl``, shift     fail   the same pins and figures as in func
+``report_clock_trunks.py``          fail   88.42% of 25,256.6 um of trunk wire on M5 to M7 (2,228 trunk nets)
+``tests/xcheck/run.sh``             pass   1,425 core and 158 ring cycles, no control output unknown
+=================================== ====== ==============================================================
 
 The shallower gate enables
 --------------------------

@@ -40,3 +40,4 @@ make_signoff_full,cb77732,route after repair (stopped at its bound of 10 iterati
 split_gate_enables_trial,cee9c23,clock tree with slew and hold repair,-363.2,-399420,-27.4,,,,make_signoff_full.rst
 clock_tree_halos,cb77732,clock tree with slew and hold repair,-346.8,-71766,-1.7,,,,clock_tree_halos.rst
 split_gate_enables_halos,cee9c23,clock tree with slew and hold repair,-377.4,-258189,-0.4,,,,clock_tree_halos.rst
+make_signoff_full_signoff,cb77732,sign-off of the final layout (signoff run; func SS setup; shift SS hold),-266.1,-326500,-50.2,,,31784,make_signoff_full.rst

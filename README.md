@@ -4,7 +4,7 @@
 
 ![final layout](runs/sntl_final.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. A change for a routed setup miss, shallower enables for the split engines' clock gates (cee9c23, proved to change no output), was taken out again after a trial through the tree stage came out worse (runs/make_signoff_full.rst). The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, a second route, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at both corners and with the project's own checks, and writes the hand-off views (`make views`). The only sign-off judgement so far is the first full run (runs/signoff_baseline.rst), which judged the routed layout without the repair stage after routing and ended SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure, and the mutant bar, open there, has since been met by a stricter testbench. The latest `make signoff`, from a clean checkout of 0350def with the tree's hold repair no longer bounded by its pass count (runs/hold_repair_passes.rst), routed clean before the repair (93,112 markers to 0 in 81 minutes), repaired hold on extracted parasitics with 2,646 buffers in place of 10,122, and changed 6,486 cells in place of 13,926 (runs/make_signoff_full.rst). Its route after the repair, now bounded at 10 iterations, ended with 2,613 markers, all in one window of 20 x 40 um, and the build went on to fill and GDS, the first `make signoff` to get there through the repair stage. Its sign-off step was stopped at the end of the session, so no sign-off figure of that layout exists.
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, a second route, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`). The latest judgement is that of a `make signoff` from a clean checkout of 0350def, restarted at b6834fb after the tree, whose sign-off step ran in the following session on the same build (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss stands in `signoff/pending` with its figure and cause. Since that build, the tree builder no longer pushes the store region's taps to its west edge (runs/clock_tree_halos.rst: setup TNS at the tree stage -71.8 ns in place of -120.2 ns, hold -1.7 ps in place of -15.5 ps), and the testbench no longer races on the descriptor-read queue, which had failed the synthesized netlist's gate-level workload runs; neither has been through routing and sign-off yet. The shallower clock-gate enables of cee9c23, tried again on the new tree, made placement and the tree stage worse and stay out of the RTL.
 
 ## Targets and results
 
@@ -12,25 +12,25 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 
 | target | limit | measured | run, RTL commit | status |
 |---|---|---|---|---|
-| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -51.4 ps placed; -357.2 ps at SS in func on the routed layout (2,821 endpoints, TNS -147.4 ns), set by the clock gates' enables. With the bounded gate copies, the flow's own STA read -371.2 ps (TNS -293.8 ns) on the extracted routed layout and -204.8 ps after the repair stage's setup repair, before its route. The latest build read -377.4 ps (TNS -817.6 ns) there, most of it at the descriptor store's write queues behind its late-clocked read port registers, and -330.8 ps after the repair | signoff baseline, cb77732; make_signoff_route_again.rst; make_signoff_full.rst | open |
-| hold at SS and FF | slack at least 0 | func: -182.7 ps SS, -147.2 ps FF; shift: -429.5 ps SS, at the ring handshake's synchronizer inputs. With the ring_clk delay chain, shift hold from ring_clk to clk at the tree stage is -29.7 ps SS and -71.1 ps FF (placement parasitics, not routed). The flow's own STA in func read -128.8 ps on the extracted routed layout of the bounded gate copies and -2.7 ps after the repair stage's hold repair, before its route. The latest build, with the tree's hold repair unbounded, read -79.1 ps there and +4.8 ps after the repair | signoff baseline, cb77732; clock_tree_gates.rst; make_signoff_route_again.rst; make_signoff_full.rst | open |
-| maximum transition | 100 ps signals, 70 ps clocks | 13,900 pins over at SS (worst scan_out[12] 848 ps); 593 clock pins over 70 ps, worst 232 ps. With gate copies bounded in span: 168 clock pins over at the tree stage, worst 146.2 ps, none a register clock pin (placement parasitics, not routed) | signoff baseline and check_clock_slew, cb77732; clock_tree_gates.rst | open |
-| SLVT share | at most 32% of cells | 11.43% | check_vt_share on the routed layout, cb77732 | met |
+| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -51.4 ps placed; at sign-off -266.1 ps at SS in func (3,511 endpoints, TNS -326.5 ns), set by the split engines' clock-gate enables, and -22.6 ps at TT (2 endpoints). The flow's own STA read -377.4 ps (TNS -817.6 ns) on the extracted routed layout before the repair, most of it at the store's write queues behind late-clocked read-port registers. At the tree stage with the store's taps fixed: -346.8 ps, TNS -71.8 ns (placement parasitics, not routed) | make_signoff_full.rst, cb77732; clock_tree_halos.rst | open |
+| hold at SS and FF | slack at least 0 | at sign-off: func met at SS, TT and FF; shift -50.2 ps SS, -22.9 ps TT, -30.9 ps FF (1 or 2 endpoints each, at the ring handshake's synchronizer inputs) | make_signoff_full.rst, cb77732 | open |
+| maximum transition | 100 ps signals, 70 ps clocks | at sign-off 2,637 pins over at SS, worst 814 ps at the input of a port buffer added by the repair; check_clock_slew: 92 clock pins over 70 ps at SS, worst 342.7 ps at store leaves fed from the west edge | make_signoff_full.rst, cb77732 | open |
+| SLVT share | at most 32% of cells | 11.82% | check_vt_share on the final layout, make_signoff_full.rst, cb77732 | met |
 | sustained requests | at most 4 cycles a request | 3.998 | signoff bench, cb77732 | met |
 | sustained fragments | at most 2 cycles a fragment | 1.999 | signoff bench, cb77732 | met |
 | east-port bound with a cut inside a descriptor | 5 cycles a request | 5.013 (testbench allows 10%) | signoff bench, cb77732 | met |
 | testbench runs | all pass | 11 of 11; all 11 also at seeds 1 to 12 (132 runs, outside the bench's list) | signoff bench, cb77732; f929d3e | met |
 | coverage | 90% of lines and of branches | 99.9% of lines, 99.4% of branches | signoff coverage in CI, fd54aa2 (RTL of cb77732) | met |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20) | signoff mutants in CI, 4e49738 (RTL of cb77732) | met |
-| gate-level simulation | every run on both netlists, four starts | 22 of 22 | signoff baseline, cb77732 | met |
+| gate-level simulation | every run on both netlists, four starts | 21 of 22: the synthesized netlist's workload runs read 4.025 cycles a request, from a testbench race since fixed (1f7ad8f: 3.998 on the RTL and both netlists, gatesim not yet run again) | make_signoff_full.rst, cb77732 | open |
 | cells | 100,000 planned, 150,000 in the size check (buffers and ties aside) | 166,450 (179,632 with buffers) | signoff size, cb77732 | open |
 | outline | 52% utilization, 1.6 times as tall as wide, at freeze | core 233.712 x 373.680 um, die 238.032 x 378.000 um (89,976.1 um2) | placed_c7_engine_reads, cb77732 | frozen |
-| scan chains | 24, lengths within 2%, shift through all | 24 of 1,188 to 1,189 flops; 2,431 bits shifted through all chains | check_scan_chains and check_scan_shift on the routed layout, cb77732 | met |
-| clock trunk on M5 to M7 | at least 90% of trunk length | 92.44% of 22,031 um | report_clock_trunks on the routed layout, cb77732 | met |
-| static IR drop | within 3% per rail | VDD 3.11% (21.8 mV), VSS within the limit, over the 11 M9 pin shapes | signoff baseline, cb77732 | open |
-| routing, DRC, LVS, GDS | signals on M2 to M7, no marker | detailed route clean after 9 iterations; routing, drc and lvs pass (the kit has no LVS deck: metal traced to the cells' pins) | routing and signoff baseline, cb77732 | met |
+| scan chains | 24, lengths within 2%, shift through all | 24 of 1,188 to 1,189 flops; 2,431 bits shifted through all chains | check_scan_chains and check_scan_shift on the final layout, make_signoff_full.rst, cb77732 | met |
+| clock trunk on M5 to M7 | at least 90% of trunk length | 88.42% of 25,256.6 um on the final layout (the baseline layout had 92.44% of 22,031 um) | report_clock_trunks, make_signoff_full.rst, cb77732 | open |
+| static IR drop | within 3% per rail | VDD 3.27% (22.9 mV), VSS 3.25% (22.7 mV), over the 11 M9 pin shapes | make_signoff_full.rst, cb77732 | open |
+| routing, DRC, LVS, GDS | signals on M2 to M7, no marker | GDS reached; the route after repair stopped at its 10-iteration bound with 2,613 markers in one 20 x 40 um window, where drc (8 of 11 items), lvs (112 shorts) and routing fail. The routed stage before the repair was clean | make_signoff_full.rst, cb77732 | open |
 
-What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst), slew, the VDD drop, the cell count and the rtl check's unmatched registers. The repair stage after routing has not yet produced a routed result without markers (runs/eco_after_route.rst, runs/make_signoff_clean.rst, runs/make_signoff_route_again.rst). A trial of the grid's strap pitches puts the VDD drop in the M1 and M2 rails between M5 straps (runs/ir_grid_pitch.rst).
+What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS of the baseline, which had no repair stage after routing. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst), slew, the VDD drop, the cell count and the rtl check's unmatched registers. The repair stage after routing has not yet produced a routed result without markers (runs/eco_after_route.rst, runs/make_signoff_clean.rst, runs/make_signoff_route_again.rst). A trial of the grid's strap pitches puts the VDD drop in the M1 and M2 rails between M5 straps (runs/ir_grid_pitch.rst).
 
 ## Building and testing
 
