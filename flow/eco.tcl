@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 source flow/rc.tcl
+# Nets that the repair creates have no extracted parasitics and would be judged without wires (EST-0027), so
+# every net gets a placement estimate first, and the extracted values then replace it wherever they exist.
+estimate_parasitics -placement
 read_spef -corner slow $::env(OUT)/6_2_routed.spef
 read_spef -corner fast $::env(OUT)/6_2_routed.spef
 set block [ord::get_db_block]
