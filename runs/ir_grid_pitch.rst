@@ -47,3 +47,7 @@ Reading
 * That trial stopped at global route. The stacks from M2 to M5, now twice as many, also take pin-access room on M2
   to M4, where detailed routing is hardest. So the change is not in the flow until a detailed route and sign-off's
   ``ir`` and ``grid`` checks have judged it.
+
+The core grid's M5 straps are now at 5.4 um. A routed trial with them (``runs/routed_trial_halos_grid.rst``) routed
+clean in the same 12 iterations as the old grid, with 10% more processor time; sign-off's ``ir`` check has not yet
+judged a layout with them.

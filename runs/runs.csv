@@ -42,3 +42,4 @@ clock_tree_halos,cb77732,clock tree with slew and hold repair,-346.8,-71766,-1.7
 split_gate_enables_halos,cee9c23,clock tree with slew and hold repair,-377.4,-258189,-0.4,,,,clock_tree_halos.rst
 make_signoff_full_signoff,cb77732,sign-off of the final layout (signoff run; func SS setup; shift SS hold),-266.1,-326500,-50.2,,,31784,make_signoff_full.rst
 eco_parasitics,cb77732,repair after routing (before its route),-208.9,-249000,4.8,,,,eco_parasitics.rst
+routed_trial_halos_grid,cb77732,detailed route (extracted; before repair),-407.1,-203978,-7.9,0,0,,routed_trial_halos_grid.rst
