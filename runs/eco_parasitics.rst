@@ -40,3 +40,23 @@ new or resized cells                            6,486        6,279
 
 These are the repair's own figures, before the route after repair. The route, extraction and sign-off have not run
 on this repair, and the slew at the port buffers' inputs after it was not read.
+
+Route after repair, keeping untouched wires
+-------------------------------------------
+
+The stage after the repair removes every signal wire and routes the whole block again (121 minutes and 2,613 markers
+left at its bound in the last build). A version that removes only the wires of the nets on new, resized or rewired
+cells (5,860 nets here, with about 237,000 keeping their wires) and retries on DRT-1231 with the named nets unrouted
+was tried on this repair, in the same clone, with 12 threads. It is not in the flow.
+
+=========== ======================== ========================
+iteration   whole block again        untouched wires kept
+=========== ======================== ========================
+0           103,230 in 23.2 min      60,846 in 20.7 min
+1           27,920 in 24.5 min       14,806 in 16.0 min
+2           25,586 in 17.0 min       stopped at 40%
+=========== ======================== ========================
+
+The first column is the last build's route after its own repair, the second the route after the repair above, so
+the two start from different repairs. No DRT-1231 occurred. The route was stopped in its third iteration, at 40% with 13,974
+markers counted, to end the session, so whether it ends clean, and in how long, is not known.
