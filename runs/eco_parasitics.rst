@@ -60,3 +60,42 @@ iteration   whole block again        untouched wires kept
 The first column is the last build's route after its own repair, the second the route after the repair above, so
 the two start from different repairs. No DRT-1231 occurred. The route was stopped in its third iteration, at 40% with 13,974
 markers counted, to end the session, so whether it ends clean, and in how long, is not known.
+
+Second trial, on the new tree and grid
+--------------------------------------
+
+The same version of the stage (repair with the estimate, then a route of the nets that lost their wires, retried
+after DRT-1231 with the named pin's net unrouted as well) ran on the routed database of
+``runs/routed_trial_halos_grid.rst`` (the tree with the lifted halos and the M5 straps at 5.4 um), at 12 threads, with
+no iteration bound on the route. From ``6_3_eco.log`` and ``6_3_route_*.log`` of that trial:
+
+=============================================== ==========================================
+figure                                          value
+=============================================== ==========================================
+port buffers at their pins                      169 (557 ports beside macros left)
+slew: violations, cells resized, buffers        1,875; 675; 2,664 in 1,866 nets
+hold: endpoints, WNS before and after, buffers  1,629; -7.9 and +5.7 ps; 1,545
+setup: WNS before and after                     -406.9 and -194.5 ps (pipe-gate enables)
+setup: failing endpoints before and after       3,165 and 2,753 (206 cells resized, 203 of them in Vt)
+new or resized cells                            5,257
+nets whose wires were removed                   5,016; 11,540 signal nets left to route
+repair stage                                    32 minutes
+=============================================== ==========================================
+
+The route did not end. Both attempts stopped with DRT-1231 at the start of their third iteration, on a scan pin of a
+flop that the repair did not touch:
+
+======== ================================= =============================================== =============
+attempt  markers after iterations 0 and 1  stopped on                                      minutes
+======== ================================= =============================================== =============
+1        63,406 (21.3 min), 17,822 (17.6)   ``g_engine[1].u_split.result_last`` pin SE      45
+2        63,464 (22.1 min), 17,492 (18.4)   ``u_sq_out.stage[141]`` pin SI                  47
+======== ================================= =============================================== =============
+
+The third attempt was stopped. Each attempt starts the route again from the repaired database, so every DRT-1231
+costs about 45 minutes, more than the route of the whole block saves per iteration. The stage therefore keeps
+removing every signal wire and routing the whole block on its guides. The named pins are a scan enable and a scan
+input, on nets that the repair had not changed (each still had its wires when the next attempt removed them); why
+their access points are lost only in the third iteration was not found. A setup repair over all failing endpoints
+(``-repair_tns 100``) was also tried on that routed database, to see what it costs: it stopped with RSZ-0074 (no
+tree from the global routes for one net) before its first progress line, and was not pursued.
