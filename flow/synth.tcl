@@ -26,6 +26,21 @@ foreach pattern $::env(SYNTH_DONT_USE) { lappend dont_use -dont_use $pattern }
 read_slang -j $::env(THREADS) --keep-hierarchy --top $::env(TOP) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(TOP)
 
+# Register arrays become flops before the generic script, whose memory pass would widen pairs of small
+# arrays into one (opt_mem_widen) and give one writer's queue flops another writer's names. These are the
+# memory pass's steps without that one, and with memory_share kept from widening as well.
+yosys proc
+opt_mem
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+memory_dff
+opt_clean
+memory_share -nowiden
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis, carries by a Han-Carlson prefix
 # Han-Carlson needs 7 levels on a 64-bit carry against 11 for the generic Brent-Kung map.
 synth -top $::env(TOP) -noabc -extra-map +/choices/han-carlson.v

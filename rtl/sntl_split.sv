@@ -665,7 +665,15 @@ module sntl_split
   assign stage_load[2] = !stage3_valid || !stage4_valid || stage4_skip || !result_valid || consume;
   assign stage_load[1] = !stage2_valid || !stage3_valid || !stage4_valid || stage4_skip || !result_valid || consume;
   assign stage_load[0] = !stage1_valid || !stage2_valid || !stage3_valid || !stage4_valid || stage4_skip || !result_valid || consume;
-  assign pipe_enable = walking || start_pass || stage1_valid || stage2_valid || stage3_valid || stage4_valid || result_valid;
+  // The pipe gate's enable is start_pass written out without the terms that cannot change it: chain
+  // and the launch term of initial_start need walking, and flush needs result_valid, each already a
+  // term of the enable. It is the same function of the flops, through fewer levels of logic.
+  logic walk_ready;
+
+  assign walk_ready = !walk_hold && request_alive[walk_next] && buffer_state[next_buffer] == BUFFER_LOADED
+                      && buffer_tag[next_buffer] == walk_next && !buffer_started[next_buffer];
+  assign pipe_enable = walking || restart || walk_ready || stage1_valid || stage2_valid || stage3_valid
+                       || stage4_valid || result_valid;
 
   // buffer and entry selects travel as one-hot flags, one set per boundary or per use, so no
   // single select flop drives a whole 24-way mux.
