@@ -30,6 +30,12 @@ detailed_placement
 estimate_parasitics -placement
 # Setup repair here had not finished its first pass after 12 minutes, with 2,630 failing endpoints and most of
 # them on the clock gates' enables, so setup waits for the repair on extracted parasitics after routing.
+# The func constraints take the crossings between clk and ring_clk out of hold, but the shift mode times both clocks
+# as one shift clock, and sign-off there found the ring handshake's synchronizer inputs short of hold (-50.2 ps at SS
+# in runs/make_signoff_full.rst). Hold repair therefore sees the crossings too; a buffer or two on an asynchronous
+# input changes nothing in func.
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # repair_timing -hold counts each failing endpoint that it visits as a pass and stops at 10,000 passes by
 # default: after the tree, with 17,520 failing endpoints, that was one sweep of one buffer an endpoint, which
 # left -140 ps. The bound is lifted; buffer count and area still bound the repair.
