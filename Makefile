@@ -210,9 +210,13 @@ $(VIEWS)/clock_trunks.rpt: $(OUT)/final.odb | $(VIEWS)
 UTILIZATION_RANGE := --min 50 --max 65
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
+# The sign-off run's long steps are single-threaded and follow one another, so the project's own checks run
+# beside it; its log goes to build/signoff/sntl.log, and its exit status counts when it ends.
 signoff: $(OUT)/final.gds $(OUT)/final.png vectors | $(DERATES)
 	status=0; \
-	signoff run signoff/sntl.toml -j $(THREADS) -D out=$(OUT) --out build/signoff/sntl $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/sntl.toml -j $(THREADS) -D out=$(OUT) --out build/signoff/sntl $(SIGNOFF_FLAGS) \
+	    > build/signoff/sntl.log 2>&1 & signoff_pid=$$!; \
 	$(OPENROAD_PYTHON) scripts/check_utilization.py $(OUT)/final.odb $(UTILIZATION_RANGE) || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_vt_share.py $(OUT)/final.odb --max-slvt 32 || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_scan_chains.py $(OUT)/final.odb --scopes $(OUT)/synth_scopes.txt \
@@ -225,6 +229,8 @@ signoff: $(OUT)/final.gds $(OUT)/final.png vectors | $(DERATES)
 	$(OPENROAD_PYTHON) scripts/report_clock_trunks.py $(OUT)/final.odb --output $(OUT)/reports/clock_trunks.rpt || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) xcheck || status=1; \
+	wait $$signoff_pid || status=1; \
+	tail -60 build/signoff/sntl.log; \
 	exit $$status
 
 # trial global route and picture of the placement
