@@ -1,5 +1,5 @@
 Split engine's pipe-gate enable, and register arrays kept unwidened in synthesis
-===============================================================================
+================================================================================
 
 Two changes went through synthesis, placement and the tree stage together, in a clone of 4cc8072 with 2 threads
 (placement) and 3 threads (tree): the pipe gate's enable written without its redundant terms, and synthesis that no
@@ -43,7 +43,7 @@ Figures
 -------
 
 Placement, at SS with ideal clocks (``reports/4_placed_*.rpt``); the reference is the last full build
-(``runs/make_signoff_full.rst``, RTL cb77732, 8 threads), whose placement also differs by thread count:
+(``runs/make_signoff_full.rst``, RTL cb77732), whose placement ran at another thread count:
 
 =============================== ================ ================
 figure                          reference        both changes

@@ -43,3 +43,5 @@ split_gate_enables_halos,cee9c23,clock tree with slew and hold repair,-377.4,-25
 make_signoff_full_signoff,cb77732,sign-off of the final layout (signoff run; func SS setup; shift SS hold),-266.1,-326500,-50.2,,,31784,make_signoff_full.rst
 eco_parasitics,cb77732,repair after routing (before its route),-208.9,-249000,4.8,,,,eco_parasitics.rst
 routed_trial_halos_grid,cb77732,detailed route (extracted; before repair),-407.1,-203978,-7.9,0,0,,routed_trial_halos_grid.rst
+eco_route_kept_wires_halos_grid,cb77732,route after repair keeping untouched wires (stopped with DRT-1231 twice),-194.5,-154187,5.7,,,,eco_parasitics.rst
+pipe_gate_enable_tree,2bfbf0e,clock tree with slew and hold repair,-339.4,-174901,-2.3,,,,pipe_gate_enable.rst

@@ -26,15 +26,15 @@ Tree stage
 The tree stage's repair ran again with the change on the tree database of ``runs/pipe_gate_enable.rst`` (3 threads).
 Shift-mode hold read with the shift constraints alone on ``5_cts.odb``, with placement parasitics:
 
-=============================================== ================ ================
-figure                                          before           after
-=============================================== ================ ================
-worst shift hold, ps                            -59.05           +5.48
-``u_ring_node.u_core_sync.stage[0]``, ps        -59.05           +31.74
-``u_regs.u_request_sync.stage[0]``, ps          -20.49           +17.26
-``u_regs.ns_access_write_data``, worst ps       -28.38           met
-setup in func: WNS, TNS                         -339.4 ps, -174.9 ns   -339.4 ps, -174.9 ns
-hold buffers of the stage                       not kept         31,162
-=============================================== ================ ================
+=============================================== ======================= =======================
+figure                                          before                  after
+=============================================== ======================= =======================
+worst shift hold, ps                            -59.05                  +5.48
+``u_ring_node.u_core_sync.stage[0]``, ps        -59.05                  +31.74
+``u_regs.u_request_sync.stage[0]``, ps          -20.49                  +17.26
+``u_regs.ns_access_write_data``, worst ps       -28.38                  met
+setup in func: WNS, TNS                         -339.4 ps, -174.9 ns    -339.4 ps, -174.9 ns
+hold buffers of the stage                       not kept                31,162
+=============================================== ======================= =======================
 
 Routing, the repair after routing and sign-off have not run with the change.

@@ -1,0 +1,50 @@
+Sign-off of the routed trial of the new tree and grid, before repair
+====================================================================
+
+The routed database of ``runs/routed_trial_halos_grid.rst`` (RTL cb77732; the tree with the lifted halos, the core
+M5 straps at 5.4 um; clean after 12 iterations of detailed routing) went through fill and GDS (``flow/finish.tcl``
+and ``flow/gds.py`` of 4cc8072) and then ``signoff run signoff/sntl.toml -j 12`` from a clone of 4cc8072, with the
+project's own checks run beside it. The repair after routing and its route were left out, because the route that
+keeps untouched wires did not end (``runs/eco_parasitics.rst``) and the whole-block route takes about two hours. So
+this judges the tree, the grid, the clean route and the testbench fix, and its timing and slew figures are those of
+a layout that the repair has not touched. It is a trial, not the flow's output, and the pending list keeps the last
+full build's figures except where noted.
+
+Results
+-------
+
+=============== ================================================================================================
+check           result
+=============== ================================================================================================
+gatesim         22 of 23 items pass, the 23rd being the stale pending row: the workload runs of both netlists
+                pass since the testbench race was fixed in 1f7ad8f, so the row leaves pending
+drc             passes (its only failing item was the stale pending row)
+lvs             passes (its only failing item was the stale pending row)
+rtl             unchanged (the synthesized netlist here is still the widened one)
+slack           setup func SS -407.1 ps (3,179 endpoints, TNS -203.5 ns), the pipe-gate enable, the same figure as
+                the flow's own STA on this database; TT -18.7 ps (``sq_ready`` into the ``sq_out`` output gate);
+                hold func FF -7.9 ps (45 endpoints at a context bank's write data); shift SS -65.4 ps, TT -35.7 ps,
+                FF -31.5 ps at the ring handshake's synchronizers
+electrical      14,460 pins over their slew limit at SS, worst 1,144 ps at ``scan_out[12]``: no port buffers
+                and no slew repair after routing on this layout
+size            166,450 cells against at most 150,000, as before
+clocks          port skew passes at every corner (was 128.6 ps against 55.6 at SS); clock-pin slew at TT
+                66.9 ps against 60 on 2 pins (``g_engine[0].u_split.pick_entry[4]``), was 196.8 ps on 48
+sdc, exceptions pass, as do constrained, corners, parasitics, crossings, equiv, structure, placement and grid
+=============== ================================================================================================
+
+Own checks on the same layout (``make signoff``'s scripts, run from a shell script that mirrors its recipe):
+
+=============================== ===================================== =====================================
+check                           this layout                           last full build
+=============================== ===================================== =====================================
+utilization                     60.25%, pass                          60.67%, pass
+SLVT share                      11.39%, pass                          11.82%, pass
+scan chains, shift              24 chains, 1,188 to 1,189; pass       pass
+clock slew                      29 pins over 70 ps, worst 105.1 ps    92 pins, worst 342.7 ps
+                                (``clkbuf_leaf_32_clk/A`` at SS)
+clock trunk on M5 to M7         87.43% of 22,835.7 um, fail           88.42% of 25,256.6 um, fail
+=============================== ===================================== =====================================
+
+The clock-slew script failed at first in the mirror, which ran it outside make and so without the Liberty lists
+that make exports; it was run again through make (``THREADS=4``).

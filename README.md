@@ -4,7 +4,7 @@
 
 ![final layout](runs/sntl_final.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, a second route, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`). The latest judgement is that of a `make signoff` from a clean checkout of 0350def, restarted at b6834fb after the tree, whose sign-off step ran in the following session on the same build (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss stands in `signoff/pending` with its figure and cause. Since that build, the tree builder no longer pushes the store region's taps to its west edge (runs/clock_tree_halos.rst), the core grid's M5 straps are twice as dense for the drop, the repair after routing judges the nets it creates with estimated wires (runs/eco_parasitics.rst), and the testbench no longer races on the descriptor-read queue, which had failed the synthesized netlist's gate-level workload runs. A routed trial of the new tree and grid routed clean and read setup TNS -204.0 ns and hold -7.9 ps before repair, against -817.6 ns and -79.1 ps, with the worst path, the split engine's clock-gate enable, at -407.1 ps (runs/routed_trial_halos_grid.rst). None of these has been through a full `make signoff` and sign-off yet. The shallower clock-gate enables of cee9c23, tried again on the new tree, made placement and the tree stage worse and stay out of the RTL.
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732, with one change since for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, the same function of the flops), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, a second route, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`). The latest judgement is that of a `make signoff` from a clean checkout of 0350def, restarted at b6834fb after the tree, whose sign-off step ran in the following session on the same build (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss stands in `signoff/pending` with its figure and cause. Since that build, the tree builder no longer pushes the store region's taps to its west edge (runs/clock_tree_halos.rst), the core grid's M5 straps are twice as dense for the drop, the repair after routing judges the nets it creates with estimated wires (runs/eco_parasitics.rst), and the testbench no longer races on the descriptor-read queue, which had failed the synthesized netlist's gate-level workload runs. A routed trial of the new tree and grid routed clean and read setup TNS -204.0 ns and hold -7.9 ps before repair, against -817.6 ns and -79.1 ps, with the worst path, the split engine's clock-gate enable, at -407.1 ps (runs/routed_trial_halos_grid.rst). A sign-off run of that routed trial before its repair (runs/signoff_trial_halos_grid.rst) passed gatesim, drc and lvs, read setup at -407.1 ps as the flow did, and left 29 clock pins over 70 ps (worst 105.1 ps, was 342.7). Since then, the pipe-gate enable took that path from -346.8 to -86.5 ps at the tree stage, where the worst path is now `sq_ready` into the `sq_out` output gate at -339.4 ps and TNS rose from -71.8 to -174.9 ns in the store's queues (runs/pipe_gate_enable.rst); synthesis keeps register arrays unwidened, so the rtl check pairs the store's queue registers; hold repair sees the crossings between the two clocks, which took shift-mode hold at the tree stage from -59.1 to +5.5 ps (runs/shift_hold_crossings.rst); and `make signoff` runs the own checks beside the sign-off run. None of these has been through a full `make signoff` yet: on this machine one takes longer than a working session (about 5.8 hours to GDS and 2.7 hours of sign-off in the last full build). A route after repair that keeps untouched wires, which would shorten it, stopped twice with DRT-1231 (runs/eco_parasitics.rst). The shallower clock-gate enables of cee9c23, tried again on the new tree, made placement and the tree stage worse and stay out of the RTL.
 
 ## Targets and results
 
@@ -13,8 +13,8 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | target | limit | measured | run, RTL commit | status |
 |---|---|---|---|---|
 | setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -51.4 ps placed; at sign-off -266.1 ps at SS in func (3,511 endpoints, TNS -326.5 ns), set by the split engines' clock-gate enables, and -22.6 ps at TT (2 endpoints). The flow's own STA read -377.4 ps (TNS -817.6 ns) on the extracted routed layout before the repair, most of it at the store's write queues behind late-clocked read-port registers. At the tree stage with the store's taps fixed: -346.8 ps, TNS -71.8 ns (placement parasitics, not routed), and -407.1 ps with TNS -204.0 ns on the extracted routed trial before repair | make_signoff_full.rst, cb77732; clock_tree_halos.rst; routed_trial_halos_grid.rst | open |
-| hold at SS and FF | slack at least 0 | at sign-off: func met at SS, TT and FF; shift -50.2 ps SS, -22.9 ps TT, -30.9 ps FF (1 or 2 endpoints each, at the ring handshake's synchronizer inputs) | make_signoff_full.rst, cb77732 | open |
-| maximum transition | 100 ps signals, 70 ps clocks | at sign-off 2,637 pins over at SS, worst 814 ps at the input of a port buffer added by the repair; check_clock_slew: 92 clock pins over 70 ps at SS, worst 342.7 ps at store leaves fed from the west edge | make_signoff_full.rst, cb77732 | open |
+| hold at SS and FF | slack at least 0 | at sign-off: func met at SS, TT and FF; shift -50.2 ps SS, -22.9 ps TT, -30.9 ps FF (1 or 2 endpoints each, at the ring handshake's synchronizer inputs). The flow's hold repair now sees those crossings: shift hold at the tree stage -59.1 to +5.5 ps (not yet through routing and sign-off) | make_signoff_full.rst, cb77732; shift_hold_crossings.rst, 2bfbf0e | open |
+| maximum transition | 100 ps signals, 70 ps clocks | at sign-off 2,637 pins over at SS, worst 814 ps at the input of a port buffer added by the repair; check_clock_slew: 92 clock pins over 70 ps at SS, worst 342.7 ps at store leaves fed from the west edge; on the routed trial of the new tree, 29 pins, worst 105.1 ps at leaf buffer inputs | make_signoff_full.rst, cb77732; signoff_trial_halos_grid.rst | open |
 | SLVT share | at most 32% of cells | 11.82% | check_vt_share on the final layout, make_signoff_full.rst, cb77732 | met |
 | sustained requests | at most 4 cycles a request | 3.998 | signoff bench, cb77732 | met |
 | sustained fragments | at most 2 cycles a fragment | 1.999 | signoff bench, cb77732 | met |
@@ -22,7 +22,7 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | testbench runs | all pass | 11 of 11; all 11 also at seeds 1 to 12 (132 runs, outside the bench's list) | signoff bench, cb77732; f929d3e | met |
 | coverage | 90% of lines and of branches | 99.9% of lines, 99.4% of branches | signoff coverage in CI, fd54aa2 (RTL of cb77732) | met |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20) | signoff mutants in CI, 4e49738 (RTL of cb77732) | met |
-| gate-level simulation | every run on both netlists, four starts | 21 of 22: the synthesized netlist's workload runs read 4.025 cycles a request, from a testbench race since fixed (1f7ad8f: 3.998 on the RTL and both netlists, gatesim not yet run again) | make_signoff_full.rst, cb77732 | open |
+| gate-level simulation | every run on both netlists, four starts | all pass with the testbench race fixed (1f7ad8f), on the routed trial's netlists; the last full build read 4.025 cycles a request on the synthesized netlist before the fix | signoff_trial_halos_grid.rst, cb77732 | met |
 | cells | 100,000 planned, 150,000 in the size check (buffers and ties aside) | 166,450 (179,632 with buffers) | signoff size, cb77732 | open |
 | outline | 52% utilization, 1.6 times as tall as wide, at freeze | core 233.712 x 373.680 um, die 238.032 x 378.000 um (89,976.1 um2) | placed_c7_engine_reads, cb77732 | frozen |
 | scan chains | 24, lengths within 2%, shift through all | 24 of 1,188 to 1,189 flops; 2,431 bits shifted through all chains | check_scan_chains and check_scan_shift on the final layout, make_signoff_full.rst, cb77732 | met |
