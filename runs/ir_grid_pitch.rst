@@ -49,5 +49,9 @@ Reading
   ``ir`` and ``grid`` checks have judged it.
 
 The core grid's M5 straps are now at 5.4 um. A routed trial with them (``runs/routed_trial_halos_grid.rst``) routed
-clean in the same 12 iterations as the old grid, with 10% more processor time; sign-off's ``ir`` check has not yet
+clean in the same 12 iterations as the old grid, with 10% more processor time; sign-off's ``ir`` check had not yet
 judged a layout with them.
+
+The ir check of sign-off judged the 5.4 um straps on the routed trial of the new tree (runs/signoff_trial_halos_grid.rst):
+VDD 1.50% (10.5 mV) and VSS 2.39% (16.7 mV) at 127 mW, against 3.27% and 3.25% on the last full build with straps at
+10.8 um.

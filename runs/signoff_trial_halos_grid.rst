@@ -30,6 +30,9 @@ electrical      14,460 pins over their slew limit at SS, worst 1,144 ps at ``sca
 size            166,450 cells against at most 150,000, as before
 clocks          port skew passes at every corner (was 128.6 ps against 55.6 at SS); clock-pin slew at TT
                 66.9 ps against 60 on 2 pins (``g_engine[0].u_split.pick_entry[4]``), was 196.8 ps on 48
+ir              static drop VDD 1.50% (10.5 mV), VSS 2.39% (16.7 mV) at 127 mW over the 11 M9 pin shapes, against 3%
+                (the last full build, with M5 straps at 10.8 um, read 3.27% and 3.25%); the row leaves pending
+power, macros   pass
 sdc, exceptions pass, as do constrained, corners, parasitics, crossings, equiv, structure, placement and grid
 =============== ================================================================================================
 
