@@ -18,6 +18,9 @@ check           result
 =============== ================================================================================================
 gatesim         22 of 23 items pass, the 23rd being the stale pending row: the workload runs of both netlists
                 pass since the testbench race was fixed in 1f7ad8f, so the row leaves pending
+verdict         SIGNOFF FAIL, 17 passed; failed gatesim, routing, ir, drc and lvs, each only on its stale pending
+                row; open size, rtl, slack, clocks, electrical and record (the run did not renew runs/signoff.csv)
+routing         passes (its only failing item was the stale pending row)
 drc             passes (its only failing item was the stale pending row)
 lvs             passes (its only failing item was the stale pending row)
 rtl             unchanged (the synthesized netlist here is still the widened one)
@@ -49,5 +52,53 @@ clock slew                      29 pins over 70 ps, worst 105.1 ps    92 pins, w
 clock trunk on M5 to M7         87.43% of 22,835.7 um, fail           88.42% of 25,256.6 um, fail
 =============================== ===================================== =====================================
 
+The sign-off run took 2 hours 38 minutes at ``-j 12`` (20:38 to 23:16), on a machine otherwise running one or two
+small jobs: its six STA runs followed one another at about 8 minutes each, and each mode's SDC audit at SS took
+about 26 minutes, so more cores did not shorten it against the 2 hours 40 minutes at ``-j 8`` of the last full
+build.
+
 The clock-slew script failed at first in the mirror, which ran it outside make and so without the Liberty lists
 that make exports; it was run again through make (``THREADS=4``).
+
+Verdict lines
+-------------
+
+The check lines of that run's output, in the order it printed them (excerpt of its log):
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    OPEN  size         1 of 2 items passed, 50 s
+    PASS  design       14 of 14 items passed, 53 s
+    PASS  bench        15 of 15 items passed, 70 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 131 s
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  mutants      2 of 2 items passed, 386 s
+    PASS  equiv        6 of 6 items passed, 466 s
+    PASS  crossings    7 of 7 items passed, 670 s
+    FAIL  gatesim      22 of 23 items passed, 760 s
+    FAIL  lvs          7 of 8 items passed, 1369 s
+    PASS  placement    4 of 4 items passed, 1412 s
+    PASS  grid         7 of 7 items passed, 1551 s
+    FAIL  drc          3 of 4 items passed, 1668 s
+    OPEN  rtl          3 of 6 items passed, 2076 s
+    PASS  parasitics   3 of 3 items passed, 4337 s
+    OPEN  electrical   7 of 13 items passed, 4337 s
+    OPEN  slack        30 of 36 items passed, 4345 s
+    PASS  corners      11 of 11 items passed, 4346 s
+    PASS  exceptions   3 of 3 items passed, 7459 s
+    PASS  constrained  19 of 19 items passed, 7460 s
+    OPEN  clocks       14 of 16 items passed, 7460 s
+    PASS  sdc          23 of 23 items passed, 7462 s
+    PASS  power        4 of 4 items passed, 8147 s
+    PASS  macros       19 of 19 items passed, 8498 s
+    FAIL  ir           2 of 3 items passed, 8876 s
+    FAIL  routing      5 of 6 items passed, 9409 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       19 of 24 items passed, 0 s
+    SIGNOFF FAIL sntl (not signed off): 17 passed; failed: gatesim, routing, ir, drc, lvs; open: size, rtl, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, fault
