@@ -4,7 +4,7 @@
 
 ![final layout](runs/sntl_final.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732, with one change since for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, the same function of the flops), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, a second route, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`). The latest judgement is that of a `make signoff` from a clean checkout of 0350def, restarted at b6834fb after the tree, whose sign-off step ran in the following session on the same build (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss stands in `signoff/pending` with its figure and cause. Since that build, the tree builder no longer pushes the store region's taps to its west edge (runs/clock_tree_halos.rst), the core grid's M5 straps are twice as dense for the drop, the repair after routing judges the nets it creates with estimated wires (runs/eco_parasitics.rst), and the testbench no longer races on the descriptor-read queue, which had failed the synthesized netlist's gate-level workload runs. A routed trial of the new tree and grid routed clean and read setup TNS -204.0 ns and hold -7.9 ps before repair, against -817.6 ns and -79.1 ps, with the worst path, the split engine's clock-gate enable, at -407.1 ps (runs/routed_trial_halos_grid.rst). A sign-off run of that routed trial before its repair (runs/signoff_trial_halos_grid.rst) passed gatesim, routing, drc, lvs and ir (VDD 1.50%, VSS 2.39% with the denser M5 straps) and port skew, read setup at -407.1 ps as the flow did, and left 29 clock pins over 70 ps (worst 105.1 ps, was 342.7). Since then, the pipe-gate enable took that path from -346.8 to -86.5 ps at the tree stage, where the worst path is now `sq_ready` into the `sq_out` output gate at -339.4 ps and TNS rose from -71.8 to -174.9 ns in the store's queues (runs/pipe_gate_enable.rst); synthesis keeps register arrays unwidened, so the rtl check pairs the store's queue registers; hold repair sees the crossings between the two clocks, which took shift-mode hold at the tree stage from -59.1 to +5.5 ps (runs/shift_hold_crossings.rst); and `make signoff` runs the own checks beside the sign-off run. None of these has been through a full `make signoff` yet: on this machine one takes longer than a working session (about 5.8 hours to GDS and 2.7 hours of sign-off in the last full build). A route after repair that keeps untouched wires, which would shorten it, stopped twice with DRT-1231 (runs/eco_parasitics.rst). The shallower clock-gate enables of cee9c23, tried again on the new tree, made placement and the tree stage worse and stay out of the RTL.
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732, with one change since for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, the same function of the flops), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, a second route, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`). The latest judgement is that of a `make signoff` from a clean checkout of 0350def, restarted at b6834fb after the tree, whose sign-off step ran in the following session on the same build (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss stands in `signoff/pending` with its figure and cause. Since that build, the tree builder no longer pushes the store region's taps to its west edge (runs/clock_tree_halos.rst), the core grid's M5 straps are twice as dense for the drop, the repair after routing judges the nets it creates with estimated wires (runs/eco_parasitics.rst), and the testbench no longer races on the descriptor-read queue, which had failed the synthesized netlist's gate-level workload runs. A routed trial of the new tree and grid routed clean and read setup TNS -204.0 ns and hold -7.9 ps before repair, against -817.6 ns and -79.1 ps, with the worst path, the split engine's clock-gate enable, at -407.1 ps (runs/routed_trial_halos_grid.rst). A sign-off run of that routed trial before its repair (runs/signoff_trial_halos_grid.rst) passed gatesim, routing, drc, lvs and ir (VDD 1.50%, VSS 2.39% with the denser M5 straps) and port skew, read setup at -407.1 ps as the flow did, and left 29 clock pins over 70 ps (worst 105.1 ps, was 342.7). Since then, the pipe-gate enable took that path from -346.8 to -86.5 ps at the tree stage, where the worst path is now `sq_ready` into the `sq_out` output gate at -339.4 ps and TNS rose from -71.8 to -174.9 ns in the store's queues (runs/pipe_gate_enable.rst); synthesis keeps register arrays unwidened, so the rtl check, run alone on a tree-stage netlist, paired every register and macro input (its random simulation still differs at the request FIFO's 26 reserved bits in the first cycle); hold repair sees the crossings between the two clocks, which took shift-mode hold at the tree stage from -59.1 to +5.5 ps (runs/shift_hold_crossings.rst); and `make signoff` runs the own checks beside the sign-off run. None of these has been through a full `make signoff` yet: on this machine one takes longer than a working session (about 5.8 hours to GDS and 2.7 hours of sign-off in the last full build). A route after repair that keeps untouched wires, which would shorten it, stopped twice with DRT-1231 (runs/eco_parasitics.rst). The shallower clock-gate enables of cee9c23, tried again on the new tree, made placement and the tree stage worse and stay out of the RTL.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | static IR drop | within 3% per rail | VDD 1.50% (10.5 mV), VSS 2.39% (16.7 mV), over the 11 M9 pin shapes, with the core M5 straps at 5.4 um, on the routed trial of the new tree and grid (127 mW); the last full build, with straps at 10.8 um, read VDD 3.27% and VSS 3.25% | signoff_trial_halos_grid.rst, cb77732 | met |
 | routing, DRC, LVS, GDS | signals on M2 to M7, no marker | GDS reached; the route after repair stopped at its 10-iteration bound with 2,613 markers in one 20 x 40 um window, where drc (8 of 11 items), lvs (112 shorts) and routing fail. The routed stage before the repair was clean | make_signoff_full.rst, cb77732 | open |
 
-What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS of the baseline, which had no repair stage after routing. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst), slew, the VDD drop, the cell count and the rtl check's unmatched registers. The repair stage after routing has not yet produced a routed result without markers (runs/eco_after_route.rst, runs/make_signoff_clean.rst, runs/make_signoff_route_again.rst). A trial of the grid's strap pitches puts the VDD drop in the M1 and M2 rails between M5 straps (runs/ir_grid_pitch.rst).
+What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS of the baseline, which had no repair stage after routing. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst) and by clock-gate copies clocked well before the leaves they feed, slew, the cell count and the rtl check. The repair stage after routing has not yet produced a routed result without markers (runs/eco_after_route.rst, runs/make_signoff_clean.rst, runs/make_signoff_route_again.rst). A trial of the grid's strap pitches puts the VDD drop in the M1 and M2 rails between M5 straps (runs/ir_grid_pitch.rst).
 
 ## Building and testing
 
