@@ -118,7 +118,7 @@ $(OUT)/5_cts.odb: $(OUT)/cts.hash
 	$(call logged,$(OPENROAD) flow/cts_repair.tcl,$(OUT)/5_cts.log)
 	cat $(OUT)/reports/5_cts_slack.rpt
 
-# global route with repair, detailed route
+# global route, repair on its parasitics, detailed route
 grt: $(OUT)/6_1_grt.odb
 route: $(OUT)/6_2_routed.odb
 $(OUT)/grt.hash: FORCE | $(OUT)/5_cts.odb
@@ -127,6 +127,7 @@ $(OUT)/6_1_grt.odb: $(OUT)/grt.hash
 	$(call logged,$(OPENROAD) flow/route_global.tcl,$(OUT)/6_1_grt.log)
 	grep '^route:' $(OUT)/6_1_grt.log
 	grep -A12 'Final congestion report' $(OUT)/6_1_grt.log | tail -13
+	cat $(OUT)/reports/6_1_slack_before_repair.rpt $(OUT)/reports/6_1_slack.rpt
 
 $(OUT)/drt.hash: FORCE | $(OUT)/6_1_grt.odb
 	@$(STAMP) $@ $(OUT)/6_1_grt.odb flow/route_detail.tcl flow/kit_corners.tcl $(SETTINGS) $(FINISH) -- $(OVERRIDES)

@@ -1,4 +1,4 @@
-# Global route, trunk on the clock layers.
+# Global route, trunk on the clock layers, and repair on global-route parasitics.
 source flow/kit_corners.tcl
 read_db $::env(OUT)/5_cts.odb
 set ::clock_tree_built 1
@@ -43,6 +43,64 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 pin_access
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
     -congestion_report_file $reports/6_1_congestion.rpt -allow_congestion -verbose
+
+# Repair on global-route parasitics, before the detailed route, so that the repair after routing is small. The
+# scan enable is left free for slew and hold repair (its trees and the shift paths) and held low for setup.
+# With the global-route estimate as the resizer's source, every inserted buffer routed the whole grid again
+# (GlobalRouter::updateDirtyRoutes from ensureWireParasitic), and repair_design had not finished after 27 minutes,
+# inside or outside incremental routing. The estimate is therefore written out and read back as parasitics over
+# a placement estimate, as in the repair after routing: nets that the repair creates or changes get the placement
+# estimate, all others keep their global routes' values. The repaired cells are then legalized, and the changed
+# nets routed incrementally.
+estimate_parasitics -global_routing -spef_file $::env(OUT)/6_1_grt_estimate.spef
+report_worst_slack -max > $reports/6_1_slack_before_repair.rpt
+report_worst_slack -min >> $reports/6_1_slack_before_repair.rpt
+report_tns >> $reports/6_1_slack_before_repair.rpt
+estimate_parasitics -placement
+# one file for both corners, or one a corner with the corner's name in it
+set estimates [lsort [glob -nocomplain $::env(OUT)/6_1_grt_estimate*.spef]]
+puts "route: estimate files $estimates"
+foreach corner {slow fast} {
+    set file $::env(OUT)/6_1_grt_estimate.spef
+    if {![file exists $file]} {
+        set file [lsearch -inline -glob $estimates *$corner*]
+    }
+    if {$file eq "" || ![file exists $file]} {
+        error "route: no global-route estimate written for corner $corner"
+    }
+    read_spef -corner $corner $file
+}
+set cells_before [llength [$block getInsts]]
+# The router follows the repair's new and changed nets from here on (legalization outside this crashed in
+# GlobalRouter::addDirtyNet on a net that the repair had made).
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+# shift mode times clk and ring_clk as one clock, as in the tree stage's hold repair
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}] -max_passes 100000000
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_PASSES) \
+    -max_iterations $::env(REPAIR_ITERATIONS)
+unset_case_analysis [get_ports scan_en]
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {100 100}
+set_placement_padding -global -left 0 -right 0
+global_connect
+global_route -end_incremental
+check_placement
+puts "route: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair on global-route parasitics"
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max > $reports/6_1_slack.rpt
+report_worst_slack -min >> $reports/6_1_slack.rpt
+report_tns >> $reports/6_1_slack.rpt
+report_design_area >> $reports/6_1_slack.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_1_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/6_1_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_electrical.rpt
+unset_case_analysis [get_ports scan_en]
 
 # The kit's technology LEF has no antenna rules, so the check has nothing to find and no diode is inserted.
 check_antennas -report_file $reports/6_1_antennas.rpt
