@@ -71,6 +71,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $file
 }
 set cells_before [llength [$block getInsts]]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
 # The router follows the repair's new and changed nets from here on (legalization outside this crashed in
 # GlobalRouter::addDirtyNet on a net that the repair had made).
 global_route -start_incremental
@@ -84,9 +88,24 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_PASSES) \
     -max_iterations $::env(REPAIR_ITERATIONS)
 unset_case_analysis [get_ports scan_en]
+# Cells that the repair left alone stay where they are, in their orientation: legalizing every cell undid the tree
+# stage's optimize_mirroring on 98,000 cells (MY and R180 from 101,750 to 3,392) and added 5% to the wire length
+# (6_1_grt.odb of runs/grt_repair.rst). Only new and resized cells move.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {100 100}
 set_placement_padding -global -left 0 -right 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 global_connect
 global_route -end_incremental
 check_placement
