@@ -45,3 +45,7 @@ eco_parasitics,cb77732,repair after routing (before its route),-208.9,-249000,4.
 routed_trial_halos_grid,cb77732,detailed route (extracted; before repair),-407.1,-203978,-7.9,0,0,,routed_trial_halos_grid.rst
 eco_route_kept_wires_halos_grid,cb77732,route after repair keeping untouched wires (stopped with DRT-1231 twice),-194.5,-154187,5.7,,,,eco_parasitics.rst
 pipe_gate_enable_tree,2bfbf0e,clock tree with slew and hold repair,-339.4,-174901,-2.3,,,,pipe_gate_enable.rst
+grt_repair,2bfbf0e,global route with repair (flow of 7e9a745),-217.5,-80763,-0.8,0,,,grt_repair.rst
+grt_repair_locked,2bfbf0e,global route with repair (flow of 0d1ce25),-212.5,-59104,-2.4,0,,,grt_repair.rst
+grt_repair_routed,2bfbf0e,detailed route (extracted; before repair; flow of 7e9a745),-196.0,-101296,-2.5,0,0,,grt_repair.rst
+grt_repair_eco_route,2bfbf0e,route after repair of the changed nets only (stopped: DRT-1231 once; second attempt stopped by hand after iteration 0),-174.5,,11.2,,49917,,grt_repair.rst

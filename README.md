@@ -4,7 +4,7 @@
 
 ![final layout](runs/sntl_final.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732, with one change since for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, the same function of the flops), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, a second route, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`). The latest judgement is that of a `make signoff` from a clean checkout of 0350def, restarted at b6834fb after the tree, whose sign-off step ran in the following session on the same build (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss stands in `signoff/pending` with its figure and cause. Since that build, the tree builder no longer pushes the store region's taps to its west edge (runs/clock_tree_halos.rst), the core grid's M5 straps are twice as dense for the drop, the repair after routing judges the nets it creates with estimated wires (runs/eco_parasitics.rst), and the testbench no longer races on the descriptor-read queue, which had failed the synthesized netlist's gate-level workload runs. A routed trial of the new tree and grid routed clean and read setup TNS -204.0 ns and hold -7.9 ps before repair, against -817.6 ns and -79.1 ps, with the worst path, the split engine's clock-gate enable, at -407.1 ps (runs/routed_trial_halos_grid.rst). A sign-off run of that routed trial before its repair (runs/signoff_trial_halos_grid.rst) passed gatesim, routing, drc, lvs and ir (VDD 1.50%, VSS 2.39% with the denser M5 straps) and port skew, read setup at -407.1 ps as the flow did, and left 29 clock pins over 70 ps (worst 105.1 ps, was 342.7). Since then, the pipe-gate enable took that path from -346.8 to -86.5 ps at the tree stage, where the worst path is now `sq_ready` into the `sq_out` output gate at -339.4 ps and TNS rose from -71.8 to -174.9 ns in the store's queues (runs/pipe_gate_enable.rst); synthesis keeps register arrays unwidened, so the rtl check, run alone on a tree-stage netlist, paired every register and macro input (its random simulation still differs at the request FIFO's 26 reserved bits in the first cycle); hold repair sees the crossings between the two clocks, which took shift-mode hold at the tree stage from -59.1 to +5.5 ps (runs/shift_hold_crossings.rst); and `make signoff` runs the own checks beside the sign-off run. None of these has been through a full `make signoff` yet: on this machine one takes longer than a working session (about 5.8 hours to GDS and 2.7 hours of sign-off in the last full build). A route after repair that keeps untouched wires, which would shorten it, stopped twice with DRT-1231 (runs/eco_parasitics.rst). The shallower clock-gate enables of cee9c23, tried again on the new tree, made placement and the tree stage worse and stay out of the RTL.
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732, with one change since for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, the same function of the flops), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, a second route, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`). The latest judgement is that of a `make signoff` from a clean checkout of 0350def, restarted at b6834fb after the tree, whose sign-off step ran in the following session on the same build (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss stands in `signoff/pending` with its figure and cause. Since that build, the tree builder no longer pushes the store region's taps to its west edge (runs/clock_tree_halos.rst), the core grid's M5 straps are twice as dense for the drop, the repair after routing judges the nets it creates with estimated wires (runs/eco_parasitics.rst), and the testbench no longer races on the descriptor-read queue, which had failed the synthesized netlist's gate-level workload runs. A routed trial of the new tree and grid routed clean and read setup TNS -204.0 ns and hold -7.9 ps before repair, against -817.6 ns and -79.1 ps, with the worst path, the split engine's clock-gate enable, at -407.1 ps (runs/routed_trial_halos_grid.rst). A sign-off run of that routed trial before its repair (runs/signoff_trial_halos_grid.rst) passed gatesim, routing, drc, lvs and ir (VDD 1.50%, VSS 2.39% with the denser M5 straps) and port skew, read setup at -407.1 ps as the flow did, and left 29 clock pins over 70 ps (worst 105.1 ps, was 342.7). Since then, the pipe-gate enable took that path from -346.8 to -86.5 ps at the tree stage, where the worst path is now `sq_ready` into the `sq_out` output gate at -339.4 ps and TNS rose from -71.8 to -174.9 ns in the store's queues (runs/pipe_gate_enable.rst); synthesis keeps register arrays unwidened, so the rtl check, run alone on a tree-stage netlist, paired every register and macro input (its random simulation still differs at the request FIFO's 26 reserved bits in the first cycle); hold repair sees the crossings between the two clocks, which took shift-mode hold at the tree stage from -59.1 to +5.5 ps (runs/shift_hold_crossings.rst); and `make signoff` runs the own checks beside the sign-off run. None of these has been through a full `make signoff` yet: on this machine one takes longer than a working session (about 5.8 hours to GDS and 2.7 hours of sign-off in the last full build). A route after repair that keeps untouched wires, which would shorten it, stopped twice with DRT-1231 (runs/eco_parasitics.rst). The global route stage now repairs slew, hold and setup on the global routes' parasitics before the detailed route (runs/grt_repair.rst): on the tree-stage database of 2bfbf0e it took setup from -330.1 to -217.5 ps (-212.5 ps with the unchanged cells locked, as the flow now does), the detailed route ended clean, and the extracted routed database read -196.0 ps and TNS -101.3 ns before the repair after routing, against -407.1 ps and -204.0 ns on the routed trial without it; the repair after routing then changed 3,533 cells (5,257 on that trial). A route of the changed nets alone met DRT-1231 again, in its first iteration, on scan-enable pins of flops that the repair left alone; a second attempt passed that iteration (49,917 markers) and was stopped by hand for time; the flow keeps routing the whole block after repair, and that run has no route after repair, final layout or sign-off yet. The shallower clock-gate enables of cee9c23, tried again on the new tree, made placement and the tree stage worse and stay out of the RTL.
 
 ## Targets and results
 
