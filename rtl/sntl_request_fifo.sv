@@ -20,6 +20,9 @@ module sntl_request_fifo
   // staging register in front of the single-port macro
   logic staged;
   request_record_t stage;
+  // the stage as written and passed on: the record's reserved field is zero by definition, while the stage's
+  // own reserved flops are never loaded with anything else and start unknown
+  request_record_t stage_record;
 
   // macro
   logic [5:0] write_pointer;
@@ -59,6 +62,8 @@ module sntl_request_fifo
     pop = pop_valid & pop_ready;
     macro_enable = do_read | do_write;
     macro_write = do_write;
+    stage_record = stage;
+    stage_record.reserved = '0;
   end
 
   sntl_sram_64x256 u_req_fifo (
@@ -66,7 +71,7 @@ module sntl_request_fifo
     .ce(macro_enable),
     .we(macro_write),
     .address(do_write ? write_pointer : read_pointer),
-    .write_data(stage),
+    .write_data(stage_record),
     .read_data(macro_read_data)
   );
 
@@ -101,7 +106,7 @@ module sntl_request_fifo
   always_ff @(posedge clk) begin
     request_record_t incoming;
     logic [1:0] slot;
-    incoming = reading ? request_record_t'(macro_read_data) : stage;
+    incoming = reading ? request_record_t'(macro_read_data) : stage_record;
     slot = held_count - 2'(pop);
     if (pop) begin
       held[0] <= held[1];

@@ -195,11 +195,17 @@ module sntl_sq_out
     end
   end
 
+  // The gate opens on staged data alone, and sq_ready reaches the register only through its flops' load select.
+  // With sq_ready in the gate's enable, the input's path ended at the gate copies, which the clock tree clocks
+  // ahead of the register's own leaves, and with a setup time of the gate's.
   logic output_clk;
+  logic output_gate_enable;
+
+  assign output_gate_enable = staged != 2'd0;
 
   sntl_clock_gate u_output_gate (
     .clk(clk),
-    .enable(load_output),
+    .enable(output_gate_enable),
     .test_enable(test_enable),
     .reset(reset),
     .gated_clk(output_clk)
