@@ -49,3 +49,6 @@ grt_repair,2bfbf0e,global route with repair (flow of 7e9a745),-217.5,-80763,-0.8
 grt_repair_locked,2bfbf0e,global route with repair (flow of 0d1ce25),-212.5,-59104,-2.4,0,,,grt_repair.rst
 grt_repair_routed,2bfbf0e,detailed route (extracted; before repair; flow of 7e9a745),-196.0,-101296,-2.5,0,0,,grt_repair.rst
 grt_repair_eco_route,2bfbf0e,route after repair of the changed nets only (stopped: DRT-1231 once; second attempt stopped by hand after iteration 0),-174.5,,11.2,,49917,,grt_repair.rst
+sq_out_load_select_placed,e57c680,placement with slew and setup repair,-51.4,-741,9.9,,,,sq_out_load_select.rst
+sq_out_load_select_tree,e57c680,clock tree with slew and hold repair,-179.7,-164478,-66.7,,,,sq_out_load_select.rst
+sq_out_load_select_grt,e57c680,global route with repair (flow of 0d1ce25),-96.1,-73191,11.6,0,,,sq_out_load_select.rst
