@@ -4,7 +4,11 @@
 
 ![final layout](runs/sntl_final.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732, with one change since for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, the same function of the flops), with the core fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, routing, a repair stage on the routed database, a second route, fill and GDS, and `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`). The latest judgement is that of a `make signoff` from a clean checkout of 0350def, restarted at b6834fb after the tree, whose sign-off step ran in the following session on the same build (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss stands in `signoff/pending` with its figure and cause. Since that build, the tree builder no longer pushes the store region's taps to its west edge (runs/clock_tree_halos.rst), the core grid's M5 straps are twice as dense for the drop, the repair after routing judges the nets it creates with estimated wires (runs/eco_parasitics.rst), and the testbench no longer races on the descriptor-read queue, which had failed the synthesized netlist's gate-level workload runs. A routed trial of the new tree and grid routed clean and read setup TNS -204.0 ns and hold -7.9 ps before repair, against -817.6 ns and -79.1 ps, with the worst path, the split engine's clock-gate enable, at -407.1 ps (runs/routed_trial_halos_grid.rst). A sign-off run of that routed trial before its repair (runs/signoff_trial_halos_grid.rst) passed gatesim, routing, drc, lvs and ir (VDD 1.50%, VSS 2.39% with the denser M5 straps) and port skew, read setup at -407.1 ps as the flow did, and left 29 clock pins over 70 ps (worst 105.1 ps, was 342.7). Since then, the pipe-gate enable took that path from -346.8 to -86.5 ps at the tree stage, where the worst path is now `sq_ready` into the `sq_out` output gate at -339.4 ps and TNS rose from -71.8 to -174.9 ns in the store's queues (runs/pipe_gate_enable.rst); synthesis keeps register arrays unwidened, so the rtl check, run alone on a tree-stage netlist, paired every register and macro input (its random simulation still differs at the request FIFO's 26 reserved bits in the first cycle); hold repair sees the crossings between the two clocks, which took shift-mode hold at the tree stage from -59.1 to +5.5 ps (runs/shift_hold_crossings.rst); and `make signoff` runs the own checks beside the sign-off run. None of these has been through a full `make signoff` yet: on this machine one takes longer than a working session (about 5.8 hours to GDS and 2.7 hours of sign-off in the last full build). A route after repair that keeps untouched wires, which would shorten it, stopped twice with DRT-1231 (runs/eco_parasitics.rst). The global route stage now repairs slew, hold and setup on the global routes' parasitics before the detailed route (runs/grt_repair.rst): on the tree-stage database of 2bfbf0e it took setup from -330.1 to -217.5 ps (-212.5 ps with the unchanged cells locked, as the flow now does), the detailed route ended clean, and the extracted routed database read -196.0 ps and TNS -101.3 ns before the repair after routing, against -407.1 ps and -204.0 ns on the routed trial without it; the repair after routing then changed 3,533 cells (5,257 on that trial). A route of the changed nets alone met DRT-1231 again, in its first iteration, on scan-enable pins of flops that the repair left alone; a second attempt passed that iteration (49,917 markers) and was stopped by hand for time; the flow keeps routing the whole block after repair, and that run has no route after repair, final layout or sign-off yet. The shallower clock-gate enables of cee9c23, tried again on the new tree, made placement and the tree stage worse and stay out of the RTL.
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with two changes since, each for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, and e57c680 lets `sq_ready` reach the `sq_out` output register through its flops' load select instead of its clock gate's enable and writes the request FIFO's reserved field as zero, as the specification defines it. The core is fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, a global route stage that repairs slew, hold and setup on its own parasitics, the detailed route, a repair stage on the routed database, a second route of the whole block, fill and GDS; `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`).
+
+The latest sign-off judgement is still that of the `make signoff` of 0350def, restarted at b6834fb (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss stands in `signoff/pending` with its figure and cause. A sign-off run of a later routed trial, before its repair, passed gatesim, routing, drc, lvs and ir (VDD 1.50%, VSS 2.39% with the denser M5 straps) and left 29 clock pins over 70 ps (runs/signoff_trial_halos_grid.rst).
+
+Since then, on RTL 2bfbf0e with the global route stage's repair (runs/grt_repair.rst, runs/route_after_grt_repair.rst), the flow reached a final layout and GDS whose own extraction reads setup -170.1 ps (TNS -45.6 ns, most of it at the descriptor store's write queue), hold +10.1 ps and 1,954 pins over their slew limit; there the project's own checks pass except the clock trunk share (85.85%). Its route after repair stopped at its bound with 2,911 markers, all but ten in the same window as before (x 160 to 180 um, y 220 to 260 um), which the first route of the same block had cleared; what makes that window fail is not found. No sign-off run was made on that layout. On e57c680 the global route stage ends at -96.1 ps (-212.5 ps on 2bfbf0e) with hold met (runs/sq_out_load_select.rst), and has not yet been taken further. A whole `make signoff` takes longer than a working session on this machine (about 6 hours to GDS and 2 h 40 min of sign-off), so a clean build is carried from one session to the next by the stages' content hashes. The rtl check, run alone on a tree-stage netlist of 2bfbf0e, paired every register and macro input, and its random simulation differed only at the request FIFO's reserved bits in the first cycle, which e57c680 writes as zero; it has not been run on a netlist of e57c680. A repair by threshold-voltage swaps alone, which would need no route after it, left 5,107 of 9,093 slew violations and crashed in its setup step (runs/route_after_grt_repair.rst).
 
 ## Targets and results
 
@@ -12,9 +16,9 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 
 | target | limit | measured | run, RTL commit | status |
 |---|---|---|---|---|
-| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -51.4 ps placed; at sign-off -266.1 ps at SS in func (3,511 endpoints, TNS -326.5 ns), set by the split engines' clock-gate enables, and -22.6 ps at TT (2 endpoints). The flow's own STA read -377.4 ps (TNS -817.6 ns) on the extracted routed layout before the repair, most of it at the store's write queues behind late-clocked read-port registers. At the tree stage with the store's taps fixed: -346.8 ps, TNS -71.8 ns (placement parasitics, not routed), and -407.1 ps with TNS -204.0 ns on the extracted routed trial before repair | make_signoff_full.rst, cb77732; clock_tree_halos.rst; routed_trial_halos_grid.rst | open |
-| hold at SS and FF | slack at least 0 | at sign-off: func met at SS, TT and FF; shift -50.2 ps SS, -22.9 ps TT, -30.9 ps FF (1 or 2 endpoints each, at the ring handshake's synchronizer inputs). The flow's hold repair now sees those crossings: shift hold at the tree stage -59.1 to +5.5 ps (not yet through routing and sign-off) | make_signoff_full.rst, cb77732; shift_hold_crossings.rst, 2bfbf0e | open |
-| maximum transition | 100 ps signals, 70 ps clocks | at sign-off 2,637 pins over at SS, worst 814 ps at the input of a port buffer added by the repair; check_clock_slew: 92 clock pins over 70 ps at SS, worst 342.7 ps at store leaves fed from the west edge; on the routed trial of the new tree, 29 pins, worst 105.1 ps at leaf buffer inputs | make_signoff_full.rst, cb77732; signoff_trial_halos_grid.rst | open |
+| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | -51.4 ps placed; at sign-off -266.1 ps at SS in func (3,511 endpoints, TNS -326.5 ns), set by the split engines' clock-gate enables, and -22.6 ps at TT (2 endpoints). The flow's own STA read -377.4 ps (TNS -817.6 ns) on the extracted routed layout before the repair, most of it at the store's write queues behind late-clocked read-port registers. At the tree stage with the store's taps fixed: -346.8 ps, TNS -71.8 ns (placement parasitics, not routed), and -407.1 ps with TNS -204.0 ns on the extracted routed trial before repair; on the final layout of the global route stage's repair (own extraction, not sign-off): -170.1 ps, TNS -45.6 ns over 1,459 endpoints; at the global route stage of e57c680 -96.1 ps | make_signoff_full.rst, cb77732; clock_tree_halos.rst; routed_trial_halos_grid.rst; route_after_grt_repair.rst, 2bfbf0e; sq_out_load_select.rst, e57c680 | open |
+| hold at SS and FF | slack at least 0 | at sign-off: func met at SS, TT and FF; shift -50.2 ps SS, -22.9 ps TT, -30.9 ps FF (1 or 2 endpoints each, at the ring handshake's synchronizer inputs). The flow's hold repair now sees those crossings: shift hold at the tree stage -59.1 to +5.5 ps (not yet through routing and sign-off); on the final layout of the global route stage's repair (own extraction, func, SS and FF): +10.1 ps | make_signoff_full.rst, cb77732; shift_hold_crossings.rst, 2bfbf0e; route_after_grt_repair.rst, 2bfbf0e | open |
+| maximum transition | 100 ps signals, 70 ps clocks | at sign-off 2,637 pins over at SS, worst 814 ps at the input of a port buffer added by the repair; check_clock_slew: 92 clock pins over 70 ps at SS, worst 342.7 ps at store leaves fed from the west edge; on the routed trial of the new tree, 29 pins, worst 105.1 ps at leaf buffer inputs; on the final layout of the global route stage's repair (own extraction): 1,954 pins over, worst 781.3 ps at scan_out[21] | make_signoff_full.rst, cb77732; signoff_trial_halos_grid.rst; route_after_grt_repair.rst, 2bfbf0e | open |
 | SLVT share | at most 32% of cells | 11.82% | check_vt_share on the final layout, make_signoff_full.rst, cb77732 | met |
 | sustained requests | at most 4 cycles a request | 3.998 | signoff bench, cb77732 | met |
 | sustained fragments | at most 2 cycles a fragment | 1.999 | signoff bench, cb77732 | met |
@@ -26,9 +30,9 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | cells | 100,000 planned, 150,000 in the size check (buffers and ties aside) | 166,450 (179,632 with buffers) | signoff size, cb77732 | open |
 | outline | 52% utilization, 1.6 times as tall as wide, at freeze | core 233.712 x 373.680 um, die 238.032 x 378.000 um (89,976.1 um2) | placed_c7_engine_reads, cb77732 | frozen |
 | scan chains | 24, lengths within 2%, shift through all | 24 of 1,188 to 1,189 flops; 2,431 bits shifted through all chains | check_scan_chains and check_scan_shift on the final layout, make_signoff_full.rst, cb77732 | met |
-| clock trunk on M5 to M7 | at least 90% of trunk length | 88.42% of 25,256.6 um on the final layout (the baseline layout had 92.44% of 22,031 um) | report_clock_trunks, make_signoff_full.rst, cb77732 | open |
+| clock trunk on M5 to M7 | at least 90% of trunk length | 88.42% of 25,256.6 um on the final layout (the baseline layout had 92.44% of 22,031 um); 85.85% of 24,839.6 um on the final layout of the global route stage's repair | report_clock_trunks, make_signoff_full.rst, cb77732; route_after_grt_repair.rst, 2bfbf0e | open |
 | static IR drop | within 3% per rail | VDD 1.50% (10.5 mV), VSS 2.39% (16.7 mV), over the 11 M9 pin shapes, with the core M5 straps at 5.4 um, on the routed trial of the new tree and grid (127 mW); the last full build, with straps at 10.8 um, read VDD 3.27% and VSS 3.25% | signoff_trial_halos_grid.rst, cb77732 | met |
-| routing, DRC, LVS, GDS | signals on M2 to M7, no marker | GDS reached; the route after repair stopped at its 10-iteration bound with 2,613 markers in one 20 x 40 um window, where drc (8 of 11 items), lvs (112 shorts) and routing fail. The routed stage before the repair was clean | make_signoff_full.rst, cb77732 | open |
+| routing, DRC, LVS, GDS | signals on M2 to M7, no marker | GDS reached; the route after repair stopped at its 10-iteration bound with 2,613 markers in one 20 x 40 um window, where drc (8 of 11 items), lvs (112 shorts) and routing fail. The routed stage before the repair was clean; the route after repair of the global route stage's layout stopped at its bound with 2,911 markers, all but ten in the same window, where the first route had none | make_signoff_full.rst, cb77732; route_after_grt_repair.rst, 2bfbf0e | open |
 
 What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS of the baseline, which had no repair stage after routing. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst) and by clock-gate copies clocked well before the leaves they feed, slew, the cell count and the rtl check. The repair stage after routing has not yet produced a routed result without markers (runs/eco_after_route.rst, runs/make_signoff_clean.rst, runs/make_signoff_route_again.rst). A trial of the grid's strap pitches puts the VDD drop in the M1 and M2 rails between M5 straps (runs/ir_grid_pitch.rst).
 
