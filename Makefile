@@ -135,7 +135,7 @@ $(OUT)/6_2_routed.odb: $(OUT)/drt.hash
 	$(call logged,ROUTE_DB_IN=6_1_grt.odb ROUTE_DB_OUT=6_2_routed.odb ROUTE_REPORTS=6_2 $(OPENROAD) flow/route_detail.tcl,$(OUT)/6_2_routed.log)
 	grep -E 'DRT-0199|Total wire length|Number of violations' $(OUT)/6_2_routed.log | tail -4
 
-# repair on extracted parasitics of the routed database, new guides for the changed nets, and a detailed route
+# repair on extracted parasitics of the routed database, a new global route of every net, and a detailed route
 # of the whole block on its guides
 eco: $(OUT)/6_3_eco.odb
 $(OUT)/6_2_routed.spef: $(OUT)/6_2_routed.odb

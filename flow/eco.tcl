@@ -1,4 +1,5 @@
-# Repair on the routed database with extracted parasitics, then an incremental route of the changed nets.
+# Repair on the routed database with extracted parasitics, then a new global route of the whole block for the route
+# after repair.
 source flow/kit_corners.tcl
 read_db $::env(OUT)/6_2_routed.odb
 set ::clock_tree_built 1
@@ -28,7 +29,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
 # Scan stitching moved some port buffers next to their chain ends, and others stand beyond a macro from their
 # pin, and repair leaves the net between a port and its buffer alone. Each such port gets a buffer of its own
@@ -112,29 +112,10 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Nets on new, resized or moved cells get new guides from the incremental global route; all other guides stay.
-set touched 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} { continue }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} { continue }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr touched
-        }
-    }
-}
-puts "eco: wires of $touched nets on changed cells removed"
-global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
-
-# An incremental detailed route of the changed nets alone stopped with DRT-1231 (no access point) at the scan
-# inputs of unchanged flops, in iterations after the first, three times on the C7 layout and the clean build
-# (runs/make_signoff_clean.rst); removing the wires of the changed cells' row neighbours as well did not prevent
-# it. Every signal wire is therefore removed, and the next stage routes the whole block again on the guides, as
-# the routed stage did. That costs about as much as the incremental route did before it stopped.
+# Every signal wire is removed, and the next stage routes the whole block again. An incremental detailed route of
+# the changed nets alone stopped with DRT-1231 (no access point) at the scan inputs of unchanged flops, three times
+# on the C7 layout and the clean build (runs/make_signoff_clean.rst) and once more after the repair at global route
+# (runs/grt_repair.rst).
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} { continue }
@@ -144,5 +125,17 @@ foreach net [$block getNets] {
         incr unrouted
     }
 }
-puts "eco: wires of all $unrouted routed signal nets removed, to be routed again on their guides"
+puts "eco: wires of all $unrouted routed signal nets removed, to be routed again"
+
+# New guides for every net, from a global route with the global route stage's layers and capacity derating. The
+# incremental global route that this stage ran before started in a session without those settings: in the window
+# where the route after repair twice stopped with markers, the 898 nets whose guides it changed there went from
+# 5,470 to 2,919 guide boxes on M4 to M7, onto M2 and M3, which the window's own cells already crowd
+# (runs/route_after_grt_repair.rst). The commands repeat those of flow/route_global.tcl; the trunk rule stays on
+# its nets in the database.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+    -congestion_report_file $reports/6_3_congestion.rpt -allow_congestion -verbose
 write_db $::env(OUT)/6_3_repaired.odb

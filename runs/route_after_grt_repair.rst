@@ -58,8 +58,27 @@ What is in that window, read from the databases before and after the repair (an 
   26, a 1.4% change.
 * The markers name 938 different nets; none stands out (at most 45 markers on one net, 63 on VDD).
 
-What makes this window fail only in the route after repair has not been found. Still to read: the guides of the
-window's nets before and after the repair's incremental global route, and the supply straps and pin shapes there.
+The guides of the nets crossing the window (``odb`` guides of each net whose box overlaps the window, counted by
+layer with a lead script) show what changed. The window carries far more traffic on M4 to M7 than a window of the
+same size and greater cell density (x 80 to 100 um, y 120 to 160 um): 13,144 guide boxes there against 2,050. The
+repair after routing opened an incremental global route in a session of its own, without the global route stage's
+layer settings and capacity derating, and the 898 nets whose guides it changed in the window went from 5,470 to
+2,919 boxes on M4 to M7. In the control window the same incremental route changed almost nothing.
+
+================================== ======= ======= ======= ======= ======= =======
+guide boxes in the window          M2      M3      M4      M5      M6      M7
+================================== ======= ======= ======= ======= ======= =======
+first route (``6_2_routed.odb``)   22,389  13,994  6,780   3,769   1,997   598
+after repair, incremental route    23,176  13,967  5,683   3,096   1,571   522
+after repair, new global route     22,540  13,833  6,528   3,597   1,804   523
+================================== ======= ======= ======= ======= ======= =======
+
+The last row is the repair stage as it now stands in ``flow/eco.tcl``: the same repair (3,533 new or resized cells,
+run again on the same routed database at two threads), then every wire removed and a global route of the whole block
+with the settings of ``flow/route_global.tcl`` (no overflow; M2 at 47.1% and M3 at 61.2% against 44.9% and 59.9% at
+the global route stage; 10 minutes for the global route and one for pin access). Its guides in the window come back
+near those of the first route, which routed without markers. Whether the route after repair now converges has not
+been run.
 
 The final layout
 ----------------
@@ -96,8 +115,18 @@ split engines' ``walk_start[*]/D``                          23        -1.5 ns   
 whose nets the repair left unbuffered (``scan_out[21]`` at 781.3 ps, ``sq_data[438]`` at 406.9 ps) and a few inner
 nets (``_188080_/B2`` at 490.0 ps). The same report on the routed database before the repair listed 9,093.
 
-Not run on this layout: the sign-off run, the clock-tree slew check of ``make signoff`` (started, and not finished
-when this record was written), the hand-off views and the four-state reset check.
+``check_clock_slew.tcl`` (the clock-tree slew check of ``make signoff``, run through make for the kit's Liberty
+files): 39 clock pins over 70 ps in each mode, 32 at SS and 7 at FF, worst 157.9 ps at the clock pin of
+``u_merger.u_cid_bank[0].u_macro``, then 129.3 ps at a store register and 127.4 ps at the input of leaf buffer
+``clkbuf_leaf_418_clk_regs``.
+
+Not run on this layout: the sign-off run, the hand-off views and the four-state reset check.
+
+.. image:: sntl_final_grt_repair.png
+
+The window of the markers lies at the south mouth of the 41 um gap between the merger's context banks (x 123.0 to
+161.4 um, from y 291.8 um up) and the ``sq_out`` banks (x 202.6 to 235.9 um, from y 277.2 um up), about 30 um south
+of the context banks (macro boxes from the floorplan database).
 
 A repair by threshold-voltage swaps alone (trial)
 -------------------------------------------------
