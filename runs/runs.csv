@@ -53,3 +53,4 @@ sq_out_load_select_placed,e57c680,placement with slew and setup repair,-51.4,-74
 sq_out_load_select_tree,e57c680,clock tree with slew and hold repair,-179.7,-164478,-66.7,,,,sq_out_load_select.rst
 sq_out_load_select_grt,e57c680,global route with repair (flow of 0d1ce25),-96.1,-73191,11.6,0,,,sq_out_load_select.rst
 route_after_grt_repair,2bfbf0e,route after repair of the whole block (stopped at its bound of 10 iterations; flow of 7e9a745),-170.1,-45618,10.1,,2911,,route_after_grt_repair.rst
+sq_out_load_select_route,e57c680,detailed route (killed by the out-of-memory handler in iteration 1),,,,,96101,,sq_out_load_select.rst

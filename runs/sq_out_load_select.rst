@@ -46,6 +46,17 @@ What moved
   (``5_cts_hold.rpt``), and stopped with RSZ-0064 (16,789 failing endpoints found). The global route stage's
   hold repair then met hold (+11.6 ps, 2,321 buffers). Why the tree stage's repair stopped there was not found.
 
-Not yet run on this RTL: the detailed route, the repair after routing, the route after it, fill, GDS and
-sign-off. The rtl check has not been run on a netlist of this RTL, so whether the reserved field's change ends its
-random-simulation differences is not known.
+A detailed route of this build (``make route THREADS=13``) ended its first iteration with 96,101 markers after 30
+minutes (the build of 2bfbf0e had 105,046) and was then killed by the kernel's out-of-memory handler in its second
+iteration, when runs beside it had taken the memory; it was not started again.
+
+Not yet run on this RTL: a whole detailed route, the repair after routing, the route after it, fill, GDS and
+sign-off.
+
+The rtl check, run alone on the global route stage's database as the final layout (``signoff run signoff/sntl.toml
+--only rtl`` with ``out`` pointing at a folder that links ``final.odb`` to ``6_1_grt.odb``), passed 7 of its 8 items
+in 29 minutes; the eighth failed only because the pending row ``sntl:rtl`` names nothing that fails any more. 300 of
+88,619 compare points rest on 20,000 random cycles rather than on the proof (``u_merger.context_queue``,
+``u_parser.write_address`` and others), the scan outputs are not compared, and the comparison holds ``scan_en`` at 0.
+On a tree-stage netlist of 2bfbf0e the same check had differed in its random simulation at the request FIFO's
+reserved bits in the first cycle (that run has no record of its own; its result stood in the README). The pending row is removed; a final layout of this RTL has not been judged.

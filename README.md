@@ -8,7 +8,7 @@ The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with t
 
 The latest sign-off judgement is still that of the `make signoff` of 0350def, restarted at b6834fb (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss stands in `signoff/pending` with its figure and cause. A sign-off run of a later routed trial, before its repair, passed gatesim, routing, drc, lvs and ir (VDD 1.50%, VSS 2.39% with the denser M5 straps) and left 29 clock pins over 70 ps (runs/signoff_trial_halos_grid.rst).
 
-Since then, on RTL 2bfbf0e with the global route stage's repair (runs/grt_repair.rst, runs/route_after_grt_repair.rst), the flow reached a final layout and GDS whose own extraction reads setup -170.1 ps (TNS -45.6 ns, most of it at the descriptor store's write queue), hold +10.1 ps and 1,954 pins over their slew limit; there the project's own checks pass except the clock trunk share (85.85%). Its route after repair stopped at its bound with 2,911 markers, all but ten in the same window as before (x 160 to 180 um, y 220 to 260 um), which the first route of the same block had cleared. The window carries heavy traffic on M4 to M7, and the repair stage's incremental global route, run in a session without the global route stage's layer settings and derating, had moved 898 of its nets' guides down onto M2 and M3; the repair stage now routes every net globally with those settings, which brings the window's guides back near the first route's. The route after that repair has not been run yet. No sign-off run was made on that layout. On e57c680 the global route stage ends at -96.1 ps (-212.5 ps on 2bfbf0e) with hold met (runs/sq_out_load_select.rst), and has not yet been taken further. A whole `make signoff` takes longer than a working session on this machine (about 6 hours to GDS and 2 h 40 min of sign-off), so a clean build is carried from one session to the next by the stages' content hashes. The rtl check, run alone on a tree-stage netlist of 2bfbf0e, paired every register and macro input, and its random simulation differed only at the request FIFO's reserved bits in the first cycle, which e57c680 writes as zero; it has not been run on a netlist of e57c680. A repair by threshold-voltage swaps alone, which would need no route after it, left 5,107 of 9,093 slew violations and crashed in its setup step (runs/route_after_grt_repair.rst).
+Since then, on RTL 2bfbf0e with the global route stage's repair (runs/grt_repair.rst, runs/route_after_grt_repair.rst), the flow reached a final layout and GDS whose own extraction reads setup -170.1 ps (TNS -45.6 ns, most of it at the descriptor store's write queue), hold +10.1 ps and 1,954 pins over their slew limit; there the project's own checks pass except the clock trunk share (85.85%). Its route after repair stopped at its bound with 2,911 markers, all but ten in the same window as before (x 160 to 180 um, y 220 to 260 um), which the first route of the same block had cleared. The window carries heavy traffic on M4 to M7, and the repair stage's incremental global route, run in a session without the global route stage's layer settings and derating, had moved 898 of its nets' guides down onto M2 and M3; the repair stage now routes every net globally with those settings, which brings the window's guides back near the first route's. The route after that repair has not been run yet. No sign-off run was made on that layout. On e57c680 the global route stage ends at -96.1 ps (-212.5 ps on 2bfbf0e) with hold met (runs/sq_out_load_select.rst), and has not yet been taken further. A whole `make signoff` takes longer than a working session on this machine (about 6 hours to GDS and 2 h 40 min of sign-off), so a clean build is carried from one session to the next by the stages' content hashes. The rtl check, run alone on a tree-stage netlist of 2bfbf0e, paired every register and macro input, and its random simulation differed only at the request FIFO's reserved bits in the first cycle, which e57c680 writes as zero; run alone on the global-route-stage netlist of e57c680 (`signoff run --only rtl`), it passed every item (300 of 88,619 compare points on 20,000 random cycles rather than proof, with scan_en held at 0), so its pending row is removed; it has not yet judged a final layout of e57c680. A repair by threshold-voltage swaps alone, which would need no route after it, left 5,107 of 9,093 slew violations and crashed in its setup step (runs/route_after_grt_repair.rst).
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | static IR drop | within 3% per rail | VDD 1.50% (10.5 mV), VSS 2.39% (16.7 mV), over the 11 M9 pin shapes, with the core M5 straps at 5.4 um, on the routed trial of the new tree and grid (127 mW); the last full build, with straps at 10.8 um, read VDD 3.27% and VSS 3.25% | signoff_trial_halos_grid.rst, cb77732 | met |
 | routing, DRC, LVS, GDS | signals on M2 to M7, no marker | GDS reached; the route after repair stopped at its 10-iteration bound with 2,613 markers in one 20 x 40 um window, where drc (8 of 11 items), lvs (112 shorts) and routing fail. The routed stage before the repair was clean; the route after repair of the global route stage's layout stopped at its bound with 2,911 markers, all but ten in the same window, where the first route had none | make_signoff_full.rst, cb77732; route_after_grt_repair.rst, 2bfbf0e | open |
 
-What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS of the baseline, which had no repair stage after routing. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst) and by clock-gate copies clocked well before the leaves they feed, slew, the cell count and the rtl check. The repair stage after routing has not yet produced a routed result without markers (runs/eco_after_route.rst, runs/make_signoff_clean.rst, runs/make_signoff_route_again.rst). A trial of the grid's strap pitches puts the VDD drop in the M1 and M2 rails between M5 straps (runs/ir_grid_pitch.rst).
+What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean detailed route, fill and GDS, with drc and lvs passing on the GDS of the baseline, which had no repair stage after routing. What is open is listed in `signoff/pending` with its figures. It covers timing, set by the skew between gated and ungated registers (runs/clock_tree.rst) and by clock-gate copies clocked well before the leaves they feed, slew, the cell count, the clock trunk share, and drc, lvs and routing in the window of the route after repair. The repair stage after routing has not yet produced a routed result without markers (runs/eco_after_route.rst, runs/make_signoff_clean.rst, runs/make_signoff_route_again.rst, runs/route_after_grt_repair.rst). A trial of the grid's strap pitches puts the VDD drop in the M1 and M2 rails between M5 straps (runs/ir_grid_pitch.rst).
 
 ## Building and testing
 
