@@ -6,9 +6,9 @@
 
 The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with two changes since, each for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, and e57c680 lets `sq_ready` reach the `sq_out` output register through its flops' load select instead of its clock gate's enable and writes the request FIFO's reserved field as zero, as the specification defines it. The core is fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, a global route stage that repairs slew, hold and setup on its own parasitics, the detailed route, a repair stage on the routed database, a second route of the whole block, fill and GDS; `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`).
 
-The latest sign-off judgement is still that of the `make signoff` of 0350def, restarted at b6834fb (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss stands in `signoff/pending` with its figure and cause. A sign-off run of a later routed trial, before its repair, passed gatesim, routing, drc, lvs and ir (VDD 1.50%, VSS 2.39% with the denser M5 straps) and left 29 clock pins over 70 ps (runs/signoff_trial_halos_grid.rst).
+The latest sign-off judgement is still that of the `make signoff` of 0350def, restarted at b6834fb (runs/make_signoff_full.rst): SIGNOFF FAIL, with setup at SS in func at -266.1 ps (3,511 endpoints), hold met in func at every corner and -50.2 ps in shift, and drc, lvs and routing failing in the one 20 x 40 um window where the route after repair stopped with 2,613 markers. Every miss of it stands in `signoff/pending` with its figure and cause, except the rtl check's, which a later netlist passes (below). A sign-off run of a later routed trial, before its repair, passed gatesim, routing, drc, lvs and ir (VDD 1.50%, VSS 2.39% with the denser M5 straps) and left 29 clock pins over 70 ps (runs/signoff_trial_halos_grid.rst).
 
-Since then, on RTL 2bfbf0e with the global route stage's repair (runs/grt_repair.rst, runs/route_after_grt_repair.rst), the flow reached a final layout and GDS whose own extraction reads setup -170.1 ps (TNS -45.6 ns, most of it at the descriptor store's write queue), hold +10.1 ps and 1,954 pins over their slew limit; there the project's own checks pass except the clock trunk share (85.85%). Its route after repair stopped at its bound with 2,911 markers, all but ten in the same window as before (x 160 to 180 um, y 220 to 260 um), which the first route of the same block had cleared. The window carries heavy traffic on M4 to M7, and the repair stage's incremental global route, run in a session without the global route stage's layer settings and derating, had moved 898 of its nets' guides down onto M2 and M3; the repair stage now routes every net globally with those settings, which brings the window's guides back near the first route's. The route after that repair has not been run yet. No sign-off run was made on that layout. On e57c680 the global route stage ends at -96.1 ps (-212.5 ps on 2bfbf0e) with hold met (runs/sq_out_load_select.rst), and has not yet been taken further. A whole `make signoff` takes longer than a working session on this machine (about 6 hours to GDS and 2 h 40 min of sign-off), so a clean build is carried from one session to the next by the stages' content hashes. The rtl check, run alone on a tree-stage netlist of 2bfbf0e, paired every register and macro input, and its random simulation differed only at the request FIFO's reserved bits in the first cycle, which e57c680 writes as zero; run alone on the global-route-stage netlist of e57c680 (`signoff run --only rtl`), it passed every item (300 of 88,619 compare points on 20,000 random cycles rather than proof, with scan_en held at 0), so its pending row is removed; it has not yet judged a final layout of e57c680. A repair by threshold-voltage swaps alone, which would need no route after it, left 5,107 of 9,093 slew violations and crashed in its setup step (runs/route_after_grt_repair.rst).
+Since then, on RTL 2bfbf0e with the global route stage's repair (runs/grt_repair.rst, runs/route_after_grt_repair.rst), the flow reached a final layout and GDS whose own extraction reads setup -170.1 ps (TNS -45.6 ns, most of it at the descriptor store's write queue), hold +10.1 ps and 1,954 pins over their slew limit; there the project's own checks pass except the clock trunk share (85.85%) and the clock-tree slew (39 pins over 70 ps, worst 157.9 ps). Its route after repair stopped at its bound with 2,911 markers, all but ten in the same window as before (x 160 to 180 um, y 220 to 260 um), which the first route of the same block had cleared. The window carries heavy traffic on M4 to M7, and the repair stage's incremental global route, run in a session without the global route stage's layer settings and derating, had moved 898 of its nets' guides down onto M2 and M3; the repair stage now routes every net globally with those settings, which brings the window's guides back near the first route's. The route after that repair has not been run yet. No sign-off run was made on that layout. On e57c680 the global route stage ends at -96.1 ps (-212.5 ps on 2bfbf0e) with hold met (runs/sq_out_load_select.rst); its detailed route was killed by the out-of-memory handler in its second iteration and has not been run again. A whole `make signoff` takes longer than a working session on this machine (about 6 hours to GDS and 2 h 40 min of sign-off), so a clean build is carried from one session to the next by the stages' content hashes. The rtl check, run alone on a tree-stage netlist of 2bfbf0e, paired every register and macro input, and its random simulation differed only at the request FIFO's reserved bits in the first cycle, which e57c680 writes as zero; run alone on the global-route-stage netlist of e57c680 (`signoff run --only rtl`), it passed every item (300 of 88,619 compare points on 20,000 random cycles rather than proof, with scan_en held at 0), so its pending row is removed; it has not yet judged a final layout of e57c680. A repair by threshold-voltage swaps alone, which would need no route after it, left 5,107 of 9,093 slew violations and crashed in its setup step (runs/route_after_grt_repair.rst).
 
 ## Targets and results
 
