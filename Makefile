@@ -140,8 +140,13 @@ $(OUT)/6_2_routed.odb: $(OUT)/drt.hash
 eco: $(OUT)/6_3_eco.odb
 $(OUT)/6_2_routed.spef: $(OUT)/6_2_routed.odb
 	$(call logged,EXTRACT_DB=6_2_routed.odb EXTRACT_SPEF=6_2_routed.spef $(OPENROAD) flow/extract.tcl,$(OUT)/6_2_extract.log)
+# Slew margin of the repair after routing, in percent of the limit, for the new routes that the route after
+# repair takes (flow/eco.tcl).
+export ECO_SLEW_MARGIN_PERCENT ?= 20
+# an SRAM clock pin farther than this from its driver gets a clock buffer beside it (flow/eco.tcl)
+export SRAM_CLOCK_REACH_UM ?= 20
 $(OUT)/eco.hash: FORCE | $(OUT)/6_2_routed.spef
-	@$(STAMP) $@ $(OUT)/6_2_routed.odb $(OUT)/6_2_routed.spef flow/eco.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+	@$(STAMP) $@ $(OUT)/6_2_routed.odb $(OUT)/6_2_routed.spef flow/eco.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES) $(ECO_SLEW_MARGIN_PERCENT) $(SRAM_CLOCK_REACH_UM)
 $(OUT)/6_3_repaired.odb: $(OUT)/eco.hash
 	$(call logged,$(OPENROAD) flow/eco.tcl,$(OUT)/6_3_eco.log)
 	grep -E '^eco:' $(OUT)/6_3_eco.log | tail -4

@@ -30,16 +30,116 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Synthesis maps each constant to one tie cell for the whole block, and the placement's fanout trees buffer it to
+# every load; repair_design leaves nets driven by a constant alone, so those trees kept their slew: on the final
+# layout of e57c680, 488 of the 2,262 pins over the slew limit lay on them, up to 396 ps at the merger's CID bank
+# write data (bits that the RTL writes as zero) (runs/route_after_repair_e57c680.rst). The trees' buffers are
+# removed, except where they drive a port, and every load gets a tie cell of its own beside it.
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend tie_nets [$iterm getNet]
+            }
+        }
+    }
+}
+set tie_buffers {}
+set pending $tie_nets
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set load [$iterm getInst]
+        if {![string match BUF* [[$load getMaster] getName]]} { continue }
+        foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend pending [$out getNet]
+                if {[llength [[$out getNet] getBTerms]] == 0} {
+                    lappend tie_buffers [$load getName]
+                }
+            }
+        }
+    }
+}
+puts "eco: [llength $tie_nets] tie nets, [llength $tie_buffers] buffers in their trees"
+if {[llength $tie_buffers] > 0} {
+    # remove_buffers with an empty or unmatched list removes every buffer of the block
+    set cells [get_cells $tie_buffers]
+    if {[llength $cells] != [llength $tie_buffers]} {
+        error "eco: [llength $cells] cells found for [llength $tie_buffers] tie-tree buffers"
+    }
+    remove_buffers {*}$cells
+}
+foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
+    repair_tie_fanout -separation 0.5 [lindex $tie 0]/[lindex $tie 1]
+}
+set tie_loads 0
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} { incr tie_loads }
+}
+puts "eco: $tie_loads tie cells after the repair of tie fanout"
+
 # Scan stitching moved some port buffers next to their chain ends, and others stand beyond a macro from their
 # pin, and repair leaves the net between a port and its buffer alone. Each such port gets a buffer of its own
-# at its pin where rows reach it, so that the long wire becomes an inner net that repair can split.
+# at its pin, or where its pin lies beside a macro at the nearest point outside the macro's halo, so that the long
+# wire becomes an inner net that repair can split. On the e57c680 build the 547 ports beside macros were left
+# without one, and the scan outputs among them read up to 750 ps of slew on the final layout
+# (runs/route_after_repair_e57c680.rst).
 set halos {}
 foreach blockage [$block getBlockages] {
     lappend halos [$blockage getBBox]
 }
 set core [$block getCoreArea]
+# A point inside a macro's halo moves to the nearest point just outside that halo, within the core, and again if
+# that lands in another halo; a port whose pin reaches no free point within three moves keeps its net as it is.
+proc free_point {px py halos core} {
+    set points [list [list $px $py]]
+    for {set round 0} {$round < 3} {incr round} {
+        set next {}
+        foreach point $points {
+            lassign $point x y
+            set inside {}
+            foreach box $halos {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set inside $box
+                    break
+                }
+            }
+            if {$inside eq ""} {
+                return $point
+            }
+            foreach candidate [list [list [expr {[$inside xMin] - 1000}] $y] [list [expr {[$inside xMax] + 1000}] $y]                     [list $x [expr {[$inside yMin] - 1000}]] [list $x [expr {[$inside yMax] + 1000}]]] {
+                lassign $candidate cx cy
+                if {$cx > [$core xMin] && $cx < [$core xMax] && $cy > [$core yMin] && $cy < [$core yMax]} {
+                    lappend next $candidate
+                }
+            }
+        }
+        # nearest first, so that the first free point found in a round is the nearest of that round
+        set points [lsort -command [list apply {{px py a b} {
+            lassign $a ax ay
+            lassign $b bx by
+            expr {(abs($ax - $px) + abs($ay - $py)) - (abs($bx - $px) + abs($by - $py))}
+        }} $px $py] $next]
+    }
+    foreach point $points {
+        lassign $point x y
+        set inside 0
+        foreach box $halos {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1 }
+        }
+        if {!$inside} {
+            return $point
+        }
+    }
+    return {}
+}
 set port_buffers 0
 set beside_macros 0
+set unreached 0
 set failed_ports 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} { continue }
@@ -51,12 +151,18 @@ foreach bterm [$block getBTerms] {
     if {abs($x - [$pin xMin]) + abs($y - [$pin yMin]) < 20000} { continue }
     set px [expr {min(max([$pin xMin], [$core xMin] + 1000), [$core xMax] - 1000)}]
     set py [expr {min(max([$pin yMin], [$core yMin] + 1000), [$core yMax] - 1000)}]
-    set blocked 0
-    foreach box $halos {
-        if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} { set blocked 1 }
+    set point [free_point $px $py $halos $core]
+    if {$point eq ""} {
+        incr unreached
+        continue
     }
-    if {$blocked} {
+    if {$point ne [list $px $py]} {
         incr beside_macros
+    }
+    lassign $point px py
+    # a buffer no nearer its pin than the cell that drives the port gains nothing
+    if {abs($x - [$pin xMin]) + abs($y - [$pin yMin]) <= abs($px - [$pin xMin]) + abs($py - [$pin yMin])} {
+        incr unreached
         continue
     }
     if {[catch {insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(PORT_BUFFER) \
@@ -68,11 +174,60 @@ foreach bterm [$block getBTerms] {
     }
     incr port_buffers
 }
-puts "eco: $port_buffers port buffers added at their pins, $beside_macros ports beside macros left as they were"
+puts "eco: $port_buffers port buffers added at their pins ($beside_macros of them beside a macro's halo),\
+    $unreached ports with no free point nearer their pin than their driver"
 if {$failed_ports > 0} {
     puts "eco: $failed_ports port buffers could not be inserted"
 }
-repair_design
+# The SRAMs' clock pins sit on their top edges, inside the macros' halos, and the tree's last buffer stands outside
+# the halo, up to 80 um away on the final layout of e57c680, whose CID bank 0 clock pin read 113.8 ps of slew at SS
+# against 70 (runs/route_after_repair_e57c680.rst). repair_design leaves clock nets alone, so each SRAM clock pin
+# farther than SRAM_CLOCK_REACH_UM from its driver gets a clock buffer of its own at the nearest point outside the
+# halo. Its delay moves the SRAM's clock later by a buffer's delay; the timing repair below sees that.
+set sram_clock_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { continue }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { continue }
+        set pin [$iterm getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set box [$driver getBBox]
+        set reach [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+        if {$reach <= $::env(SRAM_CLOCK_REACH_UM) * 1000} { continue }
+        set point [free_point $px $py $halos $core]
+        if {$point eq ""} {
+            puts "eco: no free point beside the clock pin of [$inst getName]"
+            continue
+        }
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set load ""
+        foreach candidate [get_pins -of_objects [get_nets [$net getName]]] {
+            if {[get_full_name $candidate] eq [string map {\\ {}} $name]} { set load $candidate }
+        }
+        if {$load eq ""} {
+            error "eco: no timing pin for $name"
+        }
+        insert_buffer -load_pins $load -buffer_cell $::env(CTS_ROOT_BUFFER) \
+            -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]] \
+            -buffer_name eco_sram_clock_buffer_$sram_clock_buffers -net_name eco_sram_clock_net_$sram_clock_buffers
+        puts "eco: clock buffer for $name, [expr {$reach / 1000.0}] um from its driver"
+        incr sram_clock_buffers
+    }
+}
+puts "eco: $sram_clock_buffers SRAM clock pins got a clock buffer beside them"
+
+# Slew is repaired with a margin, since the route after repair takes new routes for every net: on the final layout
+# of e57c680, 1,347 of the 1,638 pins over the limit on nets driven by logic lay within 10% of it
+# (runs/route_after_repair_e57c680.rst).
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PERCENT)
 # The func constraints take the crossings between clk and ring_clk out of hold, but the shift mode times both clocks
 # as one shift clock, and sign-off there found the ring handshake's synchronizer inputs short of hold (-50.2 ps at SS
 # in runs/make_signoff_full.rst). Hold repair therefore sees the crossings too; a buffer or two on an asynchronous
