@@ -161,10 +161,23 @@ $(OUT)/6_3_eco.odb: $(OUT)/ecoroute.hash
 	$(call logged,ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ROUTE_DB_IN=6_3_repaired.odb ROUTE_DB_OUT=6_3_eco.odb ROUTE_REPORTS=6_3 $(OPENROAD) flow/route_detail.tcl,$(OUT)/6_3_route.log)
 	grep -E 'DRT-0199|Total wire length|Number of violations' $(OUT)/6_3_route.log | tail -4
 
+# threshold-voltage swaps on the routed database for the setup misses left, with no route after them
+# (flow/eco_vt.tcl); a swap keeps at least VT_SWAP_HOLD_GUARD_PS of hold slack at its cell's pins
+export VT_SWAP_HOLD_GUARD_PS ?= 10
+export VT_SWAP_ROUNDS ?= 4
+swap: $(OUT)/6_4_swapped.odb
+$(OUT)/6_3_eco.spef: $(OUT)/6_3_eco.odb
+	$(call logged,EXTRACT_DB=6_3_eco.odb EXTRACT_SPEF=6_3_eco.spef $(OPENROAD) flow/extract.tcl,$(OUT)/6_3_extract.log)
+$(OUT)/swap.hash: FORCE | $(OUT)/6_3_eco.spef
+	@$(STAMP) $@ $(OUT)/6_3_eco.odb $(OUT)/6_3_eco.spef flow/eco_vt.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES) $(VT_SWAP_HOLD_GUARD_PS) $(VT_SWAP_ROUNDS)
+$(OUT)/6_4_swapped.odb: $(OUT)/swap.hash
+	$(call logged,SWAP_DB_IN=6_3_eco.odb SWAP_SPEF=6_3_eco.spef SWAP_DB_OUT=6_4_swapped.odb $(OPENROAD) flow/eco_vt.tcl,$(OUT)/6_4_swap.log)
+	grep '^swap:' $(OUT)/6_4_swap.log
+
 # fill and the final views
 final: $(OUT)/final.gds
-$(OUT)/final.hash: FORCE | $(OUT)/6_3_eco.odb
-	@$(STAMP) $@ $(OUT)/6_3_eco.odb flow/finish.tcl flow/gds.py flow/kit_corners.tcl $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+$(OUT)/final.hash: FORCE | $(OUT)/6_4_swapped.odb
+	@$(STAMP) $@ $(OUT)/6_4_swapped.odb flow/finish.tcl flow/gds.py flow/kit_corners.tcl $(SETTINGS) $(FINISH) -- $(OVERRIDES)
 $(OUT)/final.odb: $(OUT)/final.hash
 	$(call logged,$(OPENROAD) flow/finish.tcl,$(OUT)/7_final.log)
 $(OUT)/final.gds: $(OUT)/final.odb

@@ -1,6 +1,6 @@
 # Fill, supply connections and the final views.
 source flow/kit_corners.tcl
-read_db $::env(OUT)/6_3_eco.odb
+read_db $::env(OUT)/6_4_swapped.odb
 set reports $::env(OUT)/reports
 
 # A net that shares an instance's name makes the Verilog netlist illegal, so such nets are renamed.

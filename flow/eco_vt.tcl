@@ -1,0 +1,128 @@
+# Threshold-voltage swaps on the routed database, for the setup misses that the route after repair leaves. The kit's
+# L, R and SL variants of each of its 212 cells have one LEF abstract but for their implant layers (compared by
+# flow/trials/lef_vt_compare.py), so a swap leaves every wire as it was routed and needs no route after it.
+# Each round swaps the cells on the failing setup paths, in mode func, to their SLVT variant where every signal pin
+# of the cell keeps at least VT_SWAP_HOLD_GUARD_PS of hold slack; hold is judged as the flow's hold repairs judge it,
+# with the scan enable free and the crossings between clk and ring_clk timed, which covers shift. Clock-tree cells
+# are left alone. A swap that leaves a hold miss at the end is undone.
+source flow/kit_corners.tcl
+read_db $::env(OUT)/$::env(SWAP_DB_IN)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source flow/rc.tcl
+read_spef -corner slow $::env(OUT)/$::env(SWAP_SPEF)
+read_spef -corner fast $::env(OUT)/$::env(SWAP_SPEF)
+set block [ord::get_db_block]
+set reports $::env(OUT)/reports
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+proc setup_figures {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set figures [list [sta::format_time [sta::worst_slack_cmd max] 2] [sta::format_time [sta::total_negative_slack_cmd max] 1]]
+    unset_case_analysis [get_ports scan_en]
+    return $figures
+}
+
+proc hold_figure {} {
+    unset_case_analysis [get_ports scan_en]
+    return [sta::format_time [sta::worst_slack_cmd min] 2]
+}
+
+# the least hold slack over a cell's signal pins, in ps
+proc cell_hold_slack {cell} {
+    set least 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] ni {input output}} { continue }
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack eq "INF"} { continue }
+        set least [expr {min($least, $slack)}]
+    }
+    return $least
+}
+
+proc slvt_variant {master} {
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} target]} { return "" }
+    set cells [get_lib_cells -quiet */$target]
+    if {$cells eq ""} { return "" }
+    return [lindex $cells 0]
+}
+
+proc is_clock_cell {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+lassign [setup_figures] wns tns
+puts "swap: before, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
+set guard [expr {$::env(VT_SWAP_HOLD_GUARD_PS) * 1.0}]
+set swapped [dict create]
+for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
+    set_case_analysis 0 [get_ports scan_en]
+    set candidates [dict create]
+    set ends 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max 0] {
+        incr ends
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin is_port]} { continue }
+            set cell [get_cells -of_objects $pin]
+            dict set candidates [get_full_name $cell] $cell
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set count 0
+    set held 0
+    dict for {name cell} $candidates {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [is_clock_cell $inst]} { continue }
+        set target [slvt_variant [[$inst getMaster] getName]]
+        if {$target eq ""} { continue }
+        if {[cell_hold_slack $cell] < $guard} {
+            incr held
+            continue
+        }
+        if {![dict exists $swapped $name]} {
+            dict set swapped $name [list $cell [[$inst getMaster] getName]]
+        }
+        replace_cell $cell $target
+        incr count
+    }
+    lassign [setup_figures] wns tns
+    puts "swap: round $round, $ends failing endpoints, $count cells to SLVT, $held kept for hold,\
+        setup $wns ps, TNS $tns ps"
+    if {$count == 0} { break }
+}
+
+# swaps that end with a hold miss on one of their cell's pins are undone
+set undone 0
+for {set round 1} {$round <= 3} {incr round} {
+    unset_case_analysis [get_ports scan_en]
+    set back 0
+    dict for {name entry} $swapped {
+        lassign $entry cell master
+        if {[cell_hold_slack $cell] >= 0} { continue }
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        dict unset swapped $name
+        incr back
+    }
+    incr undone $back
+    if {$back == 0} { break }
+}
+lassign [setup_figures] wns tns
+puts "swap: after, [dict size $swapped] cells swapped to SLVT ($undone undone for hold), setup $wns ps, TNS $tns ps,\
+    hold [hold_figure] ps"
+
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max > $reports/6_4_slack.rpt
+report_tns >> $reports/6_4_slack.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_4_setup.rpt
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min >> $reports/6_4_slack.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/6_4_hold.rpt
+write_db $::env(OUT)/$::env(SWAP_DB_OUT)

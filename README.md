@@ -48,7 +48,7 @@ The whole level, from a clean checkout to GDS and its judgement:
 
     make signoff
 
-It runs every stage (`synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`), each of which saves a database under `build/sntl/` and reruns only when the content of its inputs changes, then `signoff run signoff/sntl.toml` on both modes and both corners, and the project's own checks: utilization, SLVT share, scan chains, a shift simulation through all 24 chains, the clock-tree slew at every tree pin against 70 ps at each corner and mode, the clock trunk's share on M5 to M7, and the four-state reset check. The own checks run beside the sign-off run, whose output goes to `build/signoff/sntl.log` and whose last lines are printed when it ends. Every check runs after a failure too, and the target fails if any did. Other targets: `make bench`, `make model` (the Murphi models), `make formal` (the proof of the decoder's range check). `build/` is created by the flow and never committed.
+It runs every stage (`synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `swap`, `final`), each of which saves a database under `build/sntl/` and reruns only when the content of its inputs changes, then `signoff run signoff/sntl.toml` on both modes and both corners, and the project's own checks: utilization, SLVT share, scan chains, a shift simulation through all 24 chains, the clock-tree slew at every tree pin against 70 ps at each corner and mode, the clock trunk's share on M5 to M7, and the four-state reset check. The own checks run beside the sign-off run, whose output goes to `build/signoff/sntl.log` and whose last lines are printed when it ends. Every check runs after a failure too, and the target fails if any did. Other targets: `make bench`, `make model` (the Murphi models), `make formal` (the proof of the decoder's range check). `build/` is created by the flow and never committed.
 
 `make views` writes the hand-off views of the final database to `build/sntl/views/` (GDS, netlist, abstract LEF, SPEF, Liberty models at both corners, SDC of both modes and the clock-trunk table) and checks them against the netlist. `make signoff` runs it as well. The Liberty models fold the constraints' derates into their delays and leave out the driving cells and port loads. On the routed database of the last full build they agreed with flat timing within 5 ps at the inputs, but they hold one clock-to-output value, the late one, so hold at the outputs reads 50 to 119 ps optimistic and setup at `scan_out` up to 29 ps optimistic. A parent must time hold at this block's outputs flat, and must not derate the model again.
 
