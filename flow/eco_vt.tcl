@@ -4,7 +4,8 @@
 # Each round swaps the cells on the failing setup paths, in mode func, to their SLVT variant where every signal pin
 # of the cell keeps at least VT_SWAP_HOLD_GUARD_PS of hold slack; hold is judged as the flow's hold repairs judge it,
 # with the scan enable free and the crossings between clk and ring_clk timed, which covers shift. Clock-tree cells
-# are left alone. A swap that leaves a hold miss at the end is undone.
+# are left alone. A swap that leaves a hold miss at the end is undone. Then the cells on failing hold paths take a
+# slower variant where setup allows.
 source flow/kit_corners.tcl
 read_db $::env(OUT)/$::env(SWAP_DB_IN)
 set ::clock_tree_built 1
@@ -117,6 +118,69 @@ for {set round 1} {$round <= 3} {incr round} {
 lassign [setup_figures] wns tns
 puts "swap: after, [dict size $swapped] cells swapped to SLVT ($undone undone for hold), setup $wns ps, TNS $tns ps,\
     hold [hold_figure] ps"
+
+# Hold: the cells on the failing hold paths take their next slower variant (SL to L, L to R) where each of the
+# cell's signal pins keeps VT_SWAP_SETUP_GUARD_PS of setup slack in mode func. The route after repair of 5fd31c2 left
+# three hold misses of up to 2.6 ps in the descriptor store, which the repair stage before it had met
+# (runs/repair_sources_and_swaps.rst).
+proc slower_variant {master} {
+    if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} target] || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} target]} {
+        set cells [get_lib_cells -quiet */$target]
+        if {$cells ne ""} { return [lindex $cells 0] }
+    }
+    return ""
+}
+
+proc cell_setup_slack {cell} {
+    set least 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] ni {input output}} { continue }
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} { continue }
+        set least [expr {min($least, $slack)}]
+    }
+    return $least
+}
+
+set setup_guard [expr {$::env(VT_SWAP_SETUP_GUARD_PS) * 1.0}]
+set slowed 0
+for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
+    unset_case_analysis [get_ports scan_en]
+    set candidates [dict create]
+    set ends 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max 0] {
+        incr ends
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin is_port]} { continue }
+            set cell [get_cells -of_objects $pin]
+            dict set candidates [get_full_name $cell] $cell
+        }
+    }
+    if {$ends == 0} { break }
+    set_case_analysis 0 [get_ports scan_en]
+    set count 0
+    set held 0
+    dict for {name cell} $candidates {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [is_clock_cell $inst]} { continue }
+        set target [slower_variant [[$inst getMaster] getName]]
+        if {$target eq ""} { continue }
+        if {[cell_setup_slack $cell] < $setup_guard} {
+            incr held
+            continue
+        }
+        replace_cell $cell $target
+        incr count
+    }
+    incr slowed $count
+    unset_case_analysis [get_ports scan_en]
+    puts "swap: hold round $round, $ends failing endpoints, $count cells to a slower variant, $held kept for setup,\
+        hold [hold_figure] ps"
+    if {$count == 0} { break }
+}
+lassign [setup_figures] wns tns
+puts "swap: after hold, $slowed cells to a slower variant, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
 
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max > $reports/6_4_slack.rpt
