@@ -59,3 +59,6 @@ gate_balance_grt,e57c680,global route with repair (trial: gate balance at 10 ps)
 setup_repair_bound_grt,e57c680,global route with repair (setup repair unbounded; flow of setup_repair_bound.rst),-34.7,-1694,3.0,0,,,setup_repair_bound.rst
 route_after_repair_e57c680_routed,e57c680,detailed route (extracted; before repair; flow of fee64e9),-151.4,-53402,6.5,,0,,route_after_repair_e57c680.rst
 route_after_repair_e57c680_final,e57c680,route after repair of the whole block and final layout (own extraction; flow of fee64e9),-86.6,-40659,0.8,,0,31780,route_after_repair_e57c680.rst
+repair_sources_routed,e57c680,detailed route (extracted; before repair; flow of 5fd31c2),-64.6,-1791,3.5,,0,,repair_sources_and_swaps.rst
+repair_sources_swapped,e57c680,route after repair and swap stage (own extraction; flow of 3c0905e),-62.6,-1892,-2.6,,0,,repair_sources_and_swaps.rst
+repair_sources_signoff,e57c680,final layout (sign-off check groups; flow of 3c0905e),-47.4,-1351,-2.6,,0,32270,repair_sources_and_swaps.rst
