@@ -159,7 +159,9 @@ slack       open      2,456  setup in func at SS -47.4 ps, 35 of 60,288 endpoint
                              -2.6 ps in func and in shift, 3 endpoints in the descriptor store (4.5 ps in all);
                              hold met at SS and TT
 electrical  open      2,445  slew: 452 pins over at SS, 138 at TT, 99 at FF in each mode, worst 416 ps at
-                             ``_274146_/A2``; 7 of its 13 items pass
+                             ``_274146_/A2``; 7 of its 13 items pass. By ``flow/trials/slew_sources.py``
+                             on the SS listing: 427 of the 452 on nets from logic cells, 15 from input
+                             ports, 10 from tie cells; 5 are output ports
 clocks      open      4,999  port skew at SS in func 59.5 ps against 55.6: ``u_sq_out.stage[410]`` clocked at
                              413 ps against a mean of 472.5 ps, 32 of 1,145 port registers over, the
                              ``sq_out`` registers again; 15 of 16 items pass, among them the clock-pin slew

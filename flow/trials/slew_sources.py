@@ -1,5 +1,5 @@
 """Sorts the pins of a max-slew listing (report_check_types -max_slew -violators) by the source of their net: a tie
-cell, an input port or a logic cell, traced back through buffers and inverters. Prints the counts, and the counts of
+cell, an input port or a logic cell, traced back through buffers and inverters, each pin once. Prints the counts, and the counts of
 output ports and inner pins within 10% of the limit. Fails on a listing with no max-slew table or with a pin that the
 database does not hold.
 
@@ -38,6 +38,7 @@ def find_inst(name):
 
 sources = collections.Counter()
 pins = collections.Counter()
+seen = set()
 section = None
 tables = 0
 for line in open(sys.argv[2]):
@@ -49,6 +50,10 @@ for line in open(sys.argv[2]):
     if section != "max slew" or not fields or fields[-1] != "(VIOLATED)":
         continue
     name, limit, slew = fields[0], float(fields[1]), float(fields[2])
+    # a listing may repeat a pin, as sign-off's does with its worst pin above the full table
+    if name in seen:
+        continue
+    seen.add(name)
     if "/" in name:
         instance, pin = name.rsplit("/", 1)
         inst = find_inst(instance)
