@@ -213,3 +213,15 @@ route after repair (``6_3_eco.odb`` with its extracted SPEF, two threads, in a s
 swaps above to the digit and then swapped 6 cells: hold went from -2.57 to +1.03 ps in the flow's own STA, with setup
 unchanged at -62.64 ps. The judged layout above is of the stage without this step; no sign-off check has judged a
 layout with it.
+
+Trial: a later clock for the sq_out registers by slower flavours
+----------------------------------------------------------------
+
+``flow/trials/clock_flavour.tcl`` walks the clock path back from the capture registers of the failing setup
+endpoints and gives every clock cell whose registers are all among them its RVT flavour, which needs no route. On
+this build's database after the swap stage (``6_4_swapped.odb`` with the SPEF of the route after repair, three
+threads), the 36 failing endpoints' registers had 14 such cells: the ``sq_out`` output gate's copies 11 to 13, their
+buffers and three delay buffers. Setup went from -62.64 to -36.08 ps and TNS from -1,891.8 to -934.5 ps, but hold
+from -2.57 to -15.46 ps, in the flow's own STA; its listing of pins over the signal slew limit after the swaps held 452 entries (the
+trial took no count before), and the clock-tree slew at the swapped cells was not measured. So a later clock there recovers about 26 ps of setup at a cost in hold
+that the swap stage's hold step would have to carry; it is not in the flow.
