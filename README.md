@@ -8,7 +8,7 @@ The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with t
 
 The latest judgement is of the final layout of RTL e57c680 built with the flow of 3c0905e (runs/repair_sources_and_swaps.rst), by every sign-off check, in seven runs of check groups beside each other rather than one whole run (which takes about 2 h 40 min here, one check after another, and did not fit in the session after the build): SIGNOFF PARTIAL in each. drc, lvs, routing, ir (VDD 1.61%, VSS 2.39%), power (127.9 mW at TT), gatesim, rtl, equiv, bench, coverage, mutants, sdc, constrained, exceptions and the other checks pass; four are open on the pending list: size (166,260 cells against at most 150,000), slack (setup -47.4 ps at SS in func on 35 endpoints, all from the input `sq_ready` into the `sq_out` data registers, whose clock arrives about 150 ps before the port budget's reference; setup met at TT and FF and in shift; hold -2.6 ps at FF on three endpoints in the descriptor store, which a later hold step of the swap stage met in a trial), electrical (452 pins over the slew limit at SS, against 2,637 in the last whole run) and clocks (port skew 59.5 ps at SS against 55.6, the same early `sq_out` registers). The project's own checks pass utilization (61.23%), SLVT share (12.12%), scan chains and scan shift, and fail the clock-tree slew (19 pins over 70 ps, worst 86.6 ps, from 27 and 113.8 ps) and the clock trunk share (88.35%). The last whole sign-off run, the `make signoff` of 0350def (runs/make_signoff_full.rst), ended SIGNOFF FAIL with setup at -266.1 ps.
 
-What moved the figures since that run: the route after repair ends clean once the repair stage routes every net globally again (runs/route_after_repair_e57c680.rst); setup repair at global route and after routing is no longer bounded at ten moves (runs/setup_repair_bound.rst); and the repair stage now replaces each constant's buffer tree by a tie cell at each load, which repair_design had left alone, buffers the ports beside macros outside the halos, gives SRAM clock pins far from their tree a buffer beside them, and repairs slew with a 20% margin for the second route (runs/repair_sources_and_swaps.rst). The swap stage took the routed setup from -67.6 to -62.6 ps in the flow's own STA and TNS from -11.5 to -1.9 ns. Balancing each clock gate's registers against the ungated ones brought nothing once the repair was unbounded and stays off (runs/gate_balance.rst), although the `sq_out` registers that now set the setup figure are such a case.
+What moved the figures since that run: the route after repair ends clean once the repair stage routes every net globally again (runs/route_after_repair_e57c680.rst); setup repair at global route and after routing is no longer bounded at ten moves (runs/setup_repair_bound.rst); and the repair stage now replaces each constant's buffer tree by a tie cell at each load, which repair_design had left alone, buffers the ports beside macros outside the halos, gives SRAM clock pins far from their tree a buffer beside them, and repairs slew with a 20% margin for the second route (runs/repair_sources_and_swaps.rst). The swap stage took the routed setup from -67.6 to -62.6 ps in the flow's own STA and TNS from -11.5 to -1.9 ns. Balancing each clock gate's registers against the ungated ones brought nothing once the repair was unbounded and stays off (runs/gate_balance.rst), although the `sq_out` registers that now set the setup figure are such a case: a trial of slower flavours on the 14 clock cells of their branch took the own STA's setup from -62.6 to -36.1 ps and its hold from -2.6 to -15.5 ps (runs/repair_sources_and_swaps.rst).
 
 ## Targets and results
 
