@@ -4,8 +4,9 @@
 # Each round swaps the cells on the failing setup paths, in mode func, to their SLVT variant where every signal pin
 # of the cell keeps at least VT_SWAP_HOLD_GUARD_PS of hold slack; hold is judged as the flow's hold repairs judge it,
 # with the scan enable free and the crossings between clk and ring_clk timed, which covers shift. Clock-tree cells
-# are left alone. A swap that leaves a hold miss at the end is undone. Then the cells on failing hold paths take a
-# slower variant where setup allows.
+# are left alone. A swap that leaves a hold miss at the end is undone. The clock cells that feed only the capture
+# registers of the setup misses left then take their RVT variant (VT_SWAP_LATE_CLOCK), and the swaps run again.
+# Last, the cells on failing hold paths take a slower variant where setup allows.
 source flow/kit_corners.tcl
 read_db $::env(OUT)/$::env(SWAP_DB_IN)
 set ::clock_tree_built 1
@@ -63,61 +64,155 @@ lassign [setup_figures] wns tns
 puts "swap: before, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
 set guard [expr {$::env(VT_SWAP_HOLD_GUARD_PS) * 1.0}]
 set swapped [dict create]
-for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
-    set_case_analysis 0 [get_ports scan_en]
-    set candidates [dict create]
-    set ends 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-            -slack_max 0] {
-        incr ends
-        foreach pin [[$path_end path] pins] {
-            if {[get_property $pin is_port]} { continue }
-            set cell [get_cells -of_objects $pin]
-            dict set candidates [get_full_name $cell] $cell
+# setup swaps in rounds, then the undo of those that end with a hold miss
+proc setup_swaps {} {
+    global guard swapped
+    for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
+        set_case_analysis 0 [get_ports scan_en]
+        set candidates [dict create]
+        set ends 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                -slack_max 0] {
+            incr ends
+            foreach pin [[$path_end path] pins] {
+                if {[get_property $pin is_port]} { continue }
+                set cell [get_cells -of_objects $pin]
+                dict set candidates [get_full_name $cell] $cell
+            }
         }
+        unset_case_analysis [get_ports scan_en]
+        set count 0
+        set held 0
+        dict for {name cell} $candidates {
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst eq "NULL" || [is_clock_cell $inst]} { continue }
+            set target [slvt_variant [[$inst getMaster] getName]]
+            if {$target eq ""} { continue }
+            if {[cell_hold_slack $cell] < $guard} {
+                incr held
+                continue
+            }
+            if {![dict exists $swapped $name]} {
+                dict set swapped $name [list $cell [[$inst getMaster] getName]]
+            }
+            replace_cell $cell $target
+            incr count
+        }
+        lassign [setup_figures] wns tns
+        puts "swap: round $round, $ends failing endpoints, $count cells to SLVT, $held kept for hold,\
+            setup $wns ps, TNS $tns ps"
+        if {$count == 0} { break }
     }
-    unset_case_analysis [get_ports scan_en]
-    set count 0
-    set held 0
-    dict for {name cell} $candidates {
-        set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL" || [is_clock_cell $inst]} { continue }
-        set target [slvt_variant [[$inst getMaster] getName]]
-        if {$target eq ""} { continue }
-        if {[cell_hold_slack $cell] < $guard} {
-            incr held
-            continue
+
+    # swaps that end with a hold miss on one of their cell's pins are undone
+    set undone 0
+    for {set round 1} {$round <= 3} {incr round} {
+        unset_case_analysis [get_ports scan_en]
+        set back 0
+        dict for {name entry} $swapped {
+            lassign $entry cell master
+            if {[cell_hold_slack $cell] >= 0} { continue }
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            dict unset swapped $name
+            incr back
         }
-        if {![dict exists $swapped $name]} {
-            dict set swapped $name [list $cell [[$inst getMaster] getName]]
-        }
-        replace_cell $cell $target
-        incr count
+        incr undone $back
+        if {$back == 0} { break }
     }
     lassign [setup_figures] wns tns
-    puts "swap: round $round, $ends failing endpoints, $count cells to SLVT, $held kept for hold,\
-        setup $wns ps, TNS $tns ps"
-    if {$count == 0} { break }
+    puts "swap: after, [dict size $swapped] cells swapped to SLVT ($undone undone for hold), setup $wns ps, TNS $tns ps,\
+        hold [hold_figure] ps"
+}
+setup_swaps
+
+# Late clock: the setup misses that the swaps leave are input paths into registers that are clocked earlier than the
+# clock latency that the port budgets follow (the sq_out data registers, runs/repair_sources_and_swaps.rst). Each
+# clock cell whose registers are all capture registers of failing setup endpoints takes its RVT variant, which
+# delays their clock without a route, and the setup swaps then run again on what still fails. The hold misses that
+# this may bring go to the hold step below. VT_SWAP_LATE_CLOCK = 0 leaves the step out.
+
+# registers downstream of a clock cell, through clock buffers, inverters and gates
+proc clock_sinks {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} { continue }
+            set cell [$load getInst]
+            set master [[$cell getMaster] getName]
+            if {[[$load getMTerm] getSigType] eq "CLOCK" && ![string match ICG* $master] || [[$cell getMaster] isBlock]} {
+                lappend found [$cell getName]
+            } else {
+                lappend found {*}[clock_sinks $cell]
+            }
+        }
+    }
+    return $found
 }
 
-# swaps that end with a hold miss on one of their cell's pins are undone
-set undone 0
-for {set round 1} {$round <= 3} {incr round} {
-    unset_case_analysis [get_ports scan_en]
-    set back 0
-    dict for {name entry} $swapped {
-        lassign $entry cell master
-        if {[cell_hold_slack $cell] >= 0} { continue }
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        dict unset swapped $name
-        incr back
+proc late_clock_cells {} {
+    global block
+    set_case_analysis 0 [get_ports scan_en]
+    set targets [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max 0] {
+        set pin [$path_end pin]
+        if {[get_property $pin is_port]} { continue }
+        dict set targets [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
     }
-    incr undone $back
-    if {$back == 0} { break }
+    unset_case_analysis [get_ports scan_en]
+    set chosen [dict create]
+    dict for {name _} $targets {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] isBlock]} { continue }
+        set net "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set net [$iterm getNet] }
+        }
+        # walk up the clock path while every register below the driver is a target
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || [dict exists $chosen [$driver getName]]} { break }
+            set all 1
+            foreach sink [clock_sinks $driver] {
+                if {![dict exists $targets $sink]} { set all 0; break }
+            }
+            if {!$all} { break }
+            dict set chosen [$driver getName] $driver
+            set next "NULL"
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && ([[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "A")} {
+                    set next [$iterm getNet]
+                }
+            }
+            set net $next
+        }
+    }
+    return [list [dict size $targets] $chosen]
 }
-lassign [setup_figures] wns tns
-puts "swap: after, [dict size $swapped] cells swapped to SLVT ($undone undone for hold), setup $wns ps, TNS $tns ps,\
-    hold [hold_figure] ps"
+
+if {$::env(VT_SWAP_LATE_CLOCK)} {
+    lassign [late_clock_cells] registers chosen
+    set late 0
+    dict for {name inst} $chosen {
+        set master [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_(SL|L)$} $master {_ASAP7_75t_R} target]} { continue }
+        set new [[ord::get_db] findMaster $target]
+        if {$new eq "NULL"} { continue }
+        $inst swapMaster $new
+        puts "swap: late clock, $name $master to $target"
+        incr late
+    }
+    lassign [setup_figures] wns tns
+    puts "swap: late clock, $registers capture registers, [dict size $chosen] clock cells feed only them, $late to RVT,\
+        setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
+    setup_swaps
+    lassign [setup_figures] wns tns
+    puts "swap: after late clock, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
+}
 
 # Hold: the cells on the failing hold paths take their next slower variant (SL to L, L to R) where each of the
 # cell's signal pins keeps VT_SWAP_SETUP_GUARD_PS of setup slack in mode func. The route after repair of 5fd31c2 left
