@@ -169,11 +169,13 @@ export VT_SWAP_ROUNDS ?= 4
 export VT_SWAP_SETUP_GUARD_PS ?= 20
 # 1: the clock cells that feed only the capture registers of the setup misses left take their RVT variant
 export VT_SWAP_LATE_CLOCK ?= 1
+# 1: the drivers of nets over the transition limit take their SLVT variant, with the hold guard above
+export VT_SWAP_SLEW ?= 1
 swap: $(OUT)/6_4_swapped.odb
 $(OUT)/6_3_eco.spef: $(OUT)/6_3_eco.odb
 	$(call logged,EXTRACT_DB=6_3_eco.odb EXTRACT_SPEF=6_3_eco.spef $(OPENROAD) flow/extract.tcl,$(OUT)/6_3_extract.log)
 $(OUT)/swap.hash: FORCE | $(OUT)/6_3_eco.spef
-	@$(STAMP) $@ $(OUT)/6_3_eco.odb $(OUT)/6_3_eco.spef flow/eco_vt.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES) $(VT_SWAP_HOLD_GUARD_PS) $(VT_SWAP_ROUNDS) $(VT_SWAP_SETUP_GUARD_PS) $(VT_SWAP_LATE_CLOCK)
+	@$(STAMP) $@ $(OUT)/6_3_eco.odb $(OUT)/6_3_eco.spef flow/eco_vt.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES) $(VT_SWAP_HOLD_GUARD_PS) $(VT_SWAP_ROUNDS) $(VT_SWAP_SETUP_GUARD_PS) $(VT_SWAP_LATE_CLOCK) $(VT_SWAP_SLEW)
 $(OUT)/6_4_swapped.odb: $(OUT)/swap.hash
 	$(call logged,SWAP_DB_IN=6_3_eco.odb SWAP_SPEF=6_3_eco.spef SWAP_DB_OUT=6_4_swapped.odb $(OPENROAD) flow/eco_vt.tcl,$(OUT)/6_4_swap.log)
 	grep '^swap:' $(OUT)/6_4_swap.log

@@ -6,6 +6,7 @@
 # with the scan enable free and the crossings between clk and ring_clk timed, which covers shift. Clock-tree cells
 # are left alone. A swap that leaves a hold miss at the end is undone. The clock cells that feed only the capture
 # registers of the setup misses left then take their RVT variant (VT_SWAP_LATE_CLOCK), and the swaps run again.
+# The drivers of nets over the transition limit take their SLVT variant (VT_SWAP_SLEW).
 # Last, the cells on failing hold paths take a slower variant where setup allows.
 source flow/kit_corners.tcl
 read_db $::env(OUT)/$::env(SWAP_DB_IN)
@@ -212,6 +213,65 @@ if {$::env(VT_SWAP_LATE_CLOCK)} {
     setup_swaps
     lassign [setup_figures] wns tns
     puts "swap: after late clock, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
+}
+
+# Slew: the drivers of the nets with a pin over the constraints' transition limit take their SLVT variant, whose
+# stronger drive shortens the transition, where each of the driver's signal pins keeps VT_SWAP_HOLD_GUARD_PS of hold
+# slack. Clock-tree cells, input ports and tie cells are left alone. A trial of this step on the swap stage's database
+# of the e57c680 build took the pins over the limit from 452 to 237 in one round, setup and hold unchanged
+# (flow/trials/slew_vt.tcl). VT_SWAP_SLEW = 0 leaves the step out.
+proc slew_pins {} {
+    set listing $::env(OUT)/reports/6_4_slew_violators.rpt
+    report_check_types -max_slew -violators > $listing
+    set pins {}
+    set table 0
+    set in [open $listing]
+    while {[gets $in line] >= 0} {
+        if {[string match "max slew*" $line]} { set table 1 }
+        if {[lindex $line end] eq "(VIOLATED)"} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    close $in
+    if {[llength $pins] > 0 && !$table} { error "swap: slew violators without a max slew table in $listing" }
+    return [lsort -unique $pins]
+}
+
+if {$::env(VT_SWAP_SLEW)} {
+    unset_case_analysis [get_ports scan_en]
+    puts "swap: slew, [llength [slew_pins]] pins over the limit"
+    for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
+        set drivers [dict create]
+        foreach name [slew_pins] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} { continue }
+            foreach net [get_nets -quiet -of_objects $pin] {
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    set cell [get_cells -of_objects $driver]
+                    dict set drivers [get_full_name $cell] $cell
+                }
+            }
+        }
+        set count 0
+        set held 0
+        dict for {name cell} $drivers {
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst eq "NULL" || [is_clock_cell $inst]} { continue }
+            set target [slvt_variant [[$inst getMaster] getName]]
+            if {$target eq ""} { continue }
+            if {[cell_hold_slack $cell] < $guard} {
+                incr held
+                continue
+            }
+            replace_cell $cell $target
+            incr count
+        }
+        set left [llength [slew_pins]]
+        lassign [setup_figures] wns tns
+        puts "swap: slew round $round, [dict size $drivers] drivers, $count to SLVT, $held kept for hold, $left pins over\
+            the limit, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
+        if {$count == 0} { break }
+    }
 }
 
 # Hold: the cells on the failing hold paths take their next slower variant (SL to L, L to R) where each of the
