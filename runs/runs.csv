@@ -62,3 +62,6 @@ route_after_repair_e57c680_final,e57c680,route after repair of the whole block a
 repair_sources_routed,e57c680,detailed route (extracted; before repair; flow of 5fd31c2),-64.6,-1791,3.5,,0,,repair_sources_and_swaps.rst
 repair_sources_swapped,e57c680,route after repair and swap stage (own extraction; flow of 3c0905e),-62.6,-1892,-2.6,,0,,repair_sources_and_swaps.rst
 repair_sources_signoff,e57c680,final layout (sign-off check groups; flow of 3c0905e),-47.4,-1351,-2.6,,0,32270,repair_sources_and_swaps.rst
+late_clock_swapped,e57c680,route after repair and swap stage with late clock (own STA; flow of 5937e36),-36.1,-944,1.0,,0,,make_signoff_late_clock.rst
+late_clock_signoff,e57c680,final layout (whole sign-off run; flow of 5937e36),-19.8,-372,1.0,,0,32270,make_signoff_late_clock.rst
+slew_step_signoff,e57c680,final layout (sign-off timing checks; flow of 341184b),-19.8,-372,1.0,,0,32270,make_signoff_late_clock.rst
