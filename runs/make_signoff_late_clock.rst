@@ -33,8 +33,14 @@ hold step                       -36.08    -944.1       +1.03     8 cells to a sl
 The same database read afresh in a new session (the stage's script on its own output, in a scratch folder) gave
 setup -20.05 ps and TNS -375.2 ps, with hold +1.03 ps: the session that swaps reads the late clock's gain as about
 16 ps smaller than a fresh read does. A round trip of three of the swapped cells to SLVT and back, by ``swapMaster``
-and by ``replace_cell``, left the fresh session's -20.05 ps unchanged, so lost parasitics are not the cause; the
-cause was not found. Sign-off reads the layout afresh, and its setup figure below equals the fresh one within 0.3 ps.
+and by ``replace_cell``, left the fresh session's -20.05 ps unchanged, so lost parasitics are not the cause. The
+constraints choose each port budget's reference register when they are read (``at_mean_arrival``: the register
+whose clock arrival lies nearest the mean), and the swapping session read them before the late clock. On the
+layout before it, the budget's reference was clocked at 528.5 ps (``runs/repair_sources_and_swaps.rst``); read
+afresh after it, the reference is ``u_desc_store.write_data_queue[0][297]`` at 512.2 ps, 16.3 ps earlier, within
+0.3 ps of the 16.0 ps between the two readings. Sign-off reads the layout afresh, and its setup figure below equals
+the fresh one within 0.3 ps. The stage does not read the constraints again after the late clock, so its later
+rounds and the hold step worked against the earlier reference.
 
 The build and the whole sign-off run
 ------------------------------------
@@ -150,4 +156,5 @@ What is left
   (a route), or a shorter path from the pin.
 * Port skew: two ``sq_out.stage`` registers, whose own branch the late-clock step does not touch (their setup passes).
 * Slew: 237 pins with the slew step; the rest are drivers that are SLVT already or long nets that need a buffer.
-* The in-session and fresh reads of the late clock differ by about 16 ps, for a reason not yet found.
+* The swap stage should read the constraints again after the late clock, so that its later rounds see the budgets
+  that sign-off sees.
