@@ -32,16 +32,24 @@ proc hold_figure {} {
     return [sta::format_time [sta::worst_slack_cmd min] 2]
 }
 
-# the least hold slack over a cell's signal pins, in ps
-proc cell_hold_slack {cell} {
+# the least slack over a cell's signal pins, in ps, of hold (slack_min) or setup (slack_max)
+proc cell_slack {property cell} {
     set least 1e9
     foreach pin [get_pins -of_objects $cell] {
         if {[get_property $pin direction] ni {input output}} { continue }
-        set slack [get_property $pin slack_min]
+        set slack [get_property $pin $property]
         if {$slack eq "" || $slack eq "INF"} { continue }
         set least [expr {min($least, $slack)}]
     }
     return $least
+}
+
+proc cell_hold_slack {cell} {
+    return [cell_slack slack_min $cell]
+}
+
+proc cell_setup_slack {cell} {
+    return [cell_slack slack_max $cell]
 }
 
 proc slvt_variant {master} {
@@ -61,6 +69,51 @@ proc is_clock_cell {inst} {
     return 0
 }
 
+# the cells on the paths that find_timing_paths lists with negative slack, ports aside; returns the count of endpoints
+# and the cells by name
+proc failing_path_cells {delay} {
+    set cells [dict create]
+    set ends 0
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max 0] {
+        incr ends
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin is_port]} { continue }
+            set cell [get_cells -of_objects $pin]
+            dict set cells [get_full_name $cell] $cell
+        }
+    }
+    return [list $ends $cells]
+}
+
+# Gives each of the cells, clock-tree cells aside, the variant that the proc named by variant returns for its master,
+# where the proc named by slack returns at least guard for the cell; with record, the global dict of that name keeps
+# each swapped cell's first master. Returns the counts of cells swapped and of cells kept for the guard.
+proc swap_cells {cells variant slack guard {record ""}} {
+    set count 0
+    set held 0
+    dict for {name cell} $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [is_clock_cell $inst]} { continue }
+        set master [[$inst getMaster] getName]
+        set target [$variant $master]
+        if {$target eq ""} { continue }
+        if {[$slack $cell] < $guard} {
+            incr held
+            continue
+        }
+        if {$record ne ""} {
+            upvar #0 $record kept
+            if {![dict exists $kept $name]} {
+                dict set kept $name [list $cell $master]
+            }
+        }
+        replace_cell $cell $target
+        incr count
+    }
+    return [list $count $held]
+}
+
 lassign [setup_figures] wns tns
 puts "swap: before, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
 set guard [expr {$::env(VT_SWAP_HOLD_GUARD_PS) * 1.0}]
@@ -70,35 +123,9 @@ proc setup_swaps {} {
     global guard swapped
     for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
         set_case_analysis 0 [get_ports scan_en]
-        set candidates [dict create]
-        set ends 0
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-                -slack_max 0] {
-            incr ends
-            foreach pin [[$path_end path] pins] {
-                if {[get_property $pin is_port]} { continue }
-                set cell [get_cells -of_objects $pin]
-                dict set candidates [get_full_name $cell] $cell
-            }
-        }
+        lassign [failing_path_cells max] ends candidates
         unset_case_analysis [get_ports scan_en]
-        set count 0
-        set held 0
-        dict for {name cell} $candidates {
-            set inst [sta::sta_to_db_inst $cell]
-            if {$inst eq "NULL" || [is_clock_cell $inst]} { continue }
-            set target [slvt_variant [[$inst getMaster] getName]]
-            if {$target eq ""} { continue }
-            if {[cell_hold_slack $cell] < $guard} {
-                incr held
-                continue
-            }
-            if {![dict exists $swapped $name]} {
-                dict set swapped $name [list $cell [[$inst getMaster] getName]]
-            }
-            replace_cell $cell $target
-            incr count
-        }
+        lassign [swap_cells $candidates slvt_variant cell_hold_slack $guard swapped] count held
         lassign [setup_figures] wns tns
         puts "swap: round $round, $ends failing endpoints, $count cells to SLVT, $held kept for hold,\
             setup $wns ps, TNS $tns ps"
@@ -252,20 +279,7 @@ if {$::env(VT_SWAP_SLEW)} {
                 }
             }
         }
-        set count 0
-        set held 0
-        dict for {name cell} $drivers {
-            set inst [sta::sta_to_db_inst $cell]
-            if {$inst eq "NULL" || [is_clock_cell $inst]} { continue }
-            set target [slvt_variant [[$inst getMaster] getName]]
-            if {$target eq ""} { continue }
-            if {[cell_hold_slack $cell] < $guard} {
-                incr held
-                continue
-            }
-            replace_cell $cell $target
-            incr count
-        }
+        lassign [swap_cells $drivers slvt_variant cell_hold_slack $guard] count held
         set left [llength [slew_pins]]
         lassign [setup_figures] wns tns
         puts "swap: slew round $round, [dict size $drivers] drivers, $count to SLVT, $held kept for hold, $left pins over\
@@ -286,48 +300,14 @@ proc slower_variant {master} {
     return ""
 }
 
-proc cell_setup_slack {cell} {
-    set least 1e9
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin direction] ni {input output}} { continue }
-        set slack [get_property $pin slack_max]
-        if {$slack eq "" || $slack eq "INF"} { continue }
-        set least [expr {min($least, $slack)}]
-    }
-    return $least
-}
-
 set setup_guard [expr {$::env(VT_SWAP_SETUP_GUARD_PS) * 1.0}]
 set slowed 0
 for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
     unset_case_analysis [get_ports scan_en]
-    set candidates [dict create]
-    set ends 0
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
-            -slack_max 0] {
-        incr ends
-        foreach pin [[$path_end path] pins] {
-            if {[get_property $pin is_port]} { continue }
-            set cell [get_cells -of_objects $pin]
-            dict set candidates [get_full_name $cell] $cell
-        }
-    }
+    lassign [failing_path_cells min] ends candidates
     if {$ends == 0} { break }
     set_case_analysis 0 [get_ports scan_en]
-    set count 0
-    set held 0
-    dict for {name cell} $candidates {
-        set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL" || [is_clock_cell $inst]} { continue }
-        set target [slower_variant [[$inst getMaster] getName]]
-        if {$target eq ""} { continue }
-        if {[cell_setup_slack $cell] < $setup_guard} {
-            incr held
-            continue
-        }
-        replace_cell $cell $target
-        incr count
-    }
+    lassign [swap_cells $candidates slower_variant cell_setup_slack $setup_guard] count held
     incr slowed $count
     unset_case_analysis [get_ports scan_en]
     puts "swap: hold round $round, $ends failing endpoints, $count cells to a slower variant, $held kept for setup,\
