@@ -65,3 +65,4 @@ repair_sources_signoff,e57c680,final layout (sign-off check groups; flow of 3c09
 late_clock_swapped,e57c680,route after repair and swap stage with late clock (own STA; flow of 5937e36),-36.1,-944,1.0,,0,,make_signoff_late_clock.rst
 late_clock_signoff,e57c680,final layout (whole sign-off run; flow of 5937e36),-19.8,-372,1.0,,0,32270,make_signoff_late_clock.rst
 slew_step_signoff,e57c680,final layout (sign-off timing checks; flow of 341184b),-19.8,-372,1.0,,0,32270,make_signoff_late_clock.rst
+d1f8b67_signoff,e57c680,final layout (whole sign-off run; flow of d1f8b67),-19.8,-372,1.0,,0,32270,make_signoff_d1f8b67.rst

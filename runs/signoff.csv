@@ -16,7 +16,7 @@ sntl,exceptions,10
 sntl,hold_slack_ns,0.001032
 sntl,max_delays_ns,1.111
 sntl,period_ns,1.111
-sntl,power_mw,127.85
+sntl,power_mw,127.856
 sntl,setup_slack_ns,-0.019818
 sntl,synth_cells,179266
 sntl,timed_endpoints,121736

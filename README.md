@@ -2,13 +2,11 @@
 
 `sntl` is the virtio-scsi to NVMe request translator of a DPU's storage-emulation tile, one hardened block in ASAP7 for 900 MHz at the SS corner with end-of-life aging. It takes virtio-scsi command requests with their data or UNMAP descriptors on a 256-bit stream, checks them against a 64-entry namespace table, cuts each transfer at the namespace's transfer size and I/O boundary, and issues 64-byte NVMe submission entries with SGL lists held in its own descriptor store, which the SSD side reads back through a port of its own. Out-of-order NVMe completions are merged per request, their status is mapped to SCSI status and sense, and one virtio-scsi response with its used-ring element leaves for each request. It holds 20 SRAM macros and two split engines. The interface is specified in [doc/interface.rst](doc/interface.rst) and the design in [doc/specification.rst](doc/specification.rst).
 
-![final layout of runs/repair_sources_and_swaps.rst and runs/make_signoff_late_clock.rst, whose swap stage changes only cell flavours](runs/sntl_final_5fd31c2.png)
+![final layout of runs/repair_sources_and_swaps.rst, runs/make_signoff_late_clock.rst and runs/make_signoff_d1f8b67.rst, whose swap stages change only cell flavours](runs/sntl_final_5fd31c2.png)
 
 The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with two changes since, each for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, and e57c680 lets `sq_ready` reach the `sq_out` output register through its flops' load select instead of its clock gate's enable and writes the request FIFO's reserved field as zero, as the specification defines it. The core is fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, a global route stage that repairs slew, hold and setup on its own parasitics, the detailed route, a repair stage on the routed database, a second route of the whole block, threshold-voltage swaps for the setup, hold and slew misses left and a later clock for the early `sq_out` registers (which need no route, since the kit's flavours of a cell share one abstract), fill and GDS; `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`).
 
-The latest whole judgement is the `make signoff` of 5937e36 on the final layout of RTL e57c680 (runs/make_signoff_late_clock.rst): `signoff run signoff/sntl.toml` in full, both modes at all three corners, **SIGNOFF FAIL**. 23 checks pass, among them drc, lvs, routing, ir, power (127.85 mW at TT), gatesim, rtl, equiv, bench, coverage, mutants, sdc, constrained and exceptions. Four are open on the pending list: size (166,260 cells against at most 150,000), slack (setup -19.8 ps at SS in func on 34 endpoints, all from the input `sq_ready` into the `sq_out` data registers, whose clock arrives 107 ps before the port budget's reference; setup met at TT and FF and in shift, hold met everywhere), electrical (452 pins over the slew limit at SS) and clocks (port skew 59.6 ps at SS against 55.6, two `sq_out` registers). record failed only because its pending row had gone stale: the run renewed runs/signoff.csv, and the row is removed. lock was not applicable in the clone that ran it, and `signoff lock` passes in the project's checkout. The project's own checks pass utilization (61.23%), SLVT share (12.11%), scan chains, scan shift, the views and the four-state reset check, and fail the clock-tree slew (19 pins over 70 ps, worst 86.6 ps) and the clock trunk share (88.35%).
-
-The flow of the current commit adds a slew step to the swap stage (341184b), which no whole run has judged yet: the sign-off timing, drc, power and ir checks of its layout, run as check groups, read 237 pins over the slew limit at SS (from 452), with every other figure as above (runs/make_signoff_late_clock.rst).
+The latest whole judgement is the `make signoff` of d1f8b67 on the final layout of RTL e57c680 (runs/make_signoff_d1f8b67.rst): `signoff run signoff/sntl.toml` in full, both modes at all three corners, **SIGNOFF OPEN**. 24 checks pass, among them lock, drc, lvs, routing, ir, power (127.86 mW at TT), gatesim, rtl, equiv, bench, coverage, mutants, sdc, constrained and exceptions. Four are open on the pending list: size (166,260 cells against at most 150,000), slack (setup -19.8 ps at SS in func on 34 endpoints, all from the input `sq_ready` into the `sq_out` data registers, whose clock arrives 107 ps before the port budget's reference; setup met at TT and FF and in shift, hold met everywhere), electrical (237 pins over the slew limit at SS, 122 at TT, 96 at FF) and clocks (port skew 59.6 ps at SS against 55.6, two `sq_out` registers). The project's own checks pass utilization (61.23%), SLVT share (12.18%), scan chains, scan shift, the views and the four-state reset check, and fail the clock-tree slew (19 pins over 70 ps, worst 86.6 ps) and the clock trunk share (88.35%), so `make signoff` ends with an error. The whole run before it, of 5937e36 on the same layout without the slew step, had 452 slew pins at SS (runs/make_signoff_late_clock.rst).
 
 What moved the figures since the last whole run before this one (the `make signoff` of 0350def, setup -266.1 ps, runs/make_signoff_full.rst): the route after repair ends clean once the repair stage routes every net globally again (runs/route_after_repair_e57c680.rst); setup repair at global route and after routing is no longer bounded at ten moves (runs/setup_repair_bound.rst); the repair stage replaces each constant's buffer tree by a tie cell at each load, buffers the ports beside macros outside the halos, gives SRAM clock pins far from their tree a buffer beside them, and repairs slew with a 20% margin for the second route (runs/repair_sources_and_swaps.rst); and the swap stage gives SLVT flavours to the cells on failing setup paths, RVT flavours to the clock cells that feed only the capture registers left failing (the `sq_out` output gate's branch), slower flavours on failing hold paths, and SLVT drivers to nets over the slew limit, none of which needs a route since the kit's flavours of a cell share one abstract (runs/make_signoff_late_clock.rst). Balancing each clock gate's registers against the ungated ones brought nothing once the repair was unbounded and stays off (runs/gate_balance.rst).
 
@@ -18,23 +16,23 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 
 | target | limit | measured | run, RTL commit | status |
 |---|---|---|---|---|
-| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | whole sign-off run: -19.8 ps at SS in func, 34 endpoints (TNS -0.37 ns), all from `sq_ready` into the `sq_out` data registers; met at TT, at FF and in shift. -47.4 ps before the swap stage's late-clock step; -51.4 ps placed | make_signoff_late_clock.rst, e57c680; repair_sources_and_swaps.rst | open |
-| hold at SS and FF | slack at least 0 | whole sign-off run: met at every corner in both modes, worst +1.0 ps at FF (the descriptor store's write queue into bank 0); -2.6 ps at FF before the swap stage's hold step | make_signoff_late_clock.rst, e57c680; repair_sources_and_swaps.rst | met |
-| maximum transition | 100 ps signals, 70 ps clocks | whole sign-off run: 452 pins over 100 ps at SS, 138 at TT, 99 at FF, worst 416 ps; with the swap stage's slew step (341184b, timing checks only) 237, 122 and 96; check_clock_slew: 19 pins over 70 ps (13 at SS, 6 at FF), worst 86.6 ps at a leaf buffer | make_signoff_late_clock.rst, e57c680 | open |
-| SLVT share | at most 32% of cells | 12.11% (30,429 of 251,202 cells); 12.18% with the slew step | check_vt_share in make signoff, make_signoff_late_clock.rst, e57c680 | met |
-| sustained requests | at most 4 cycles a request | 3.998 | signoff bench, make_signoff_late_clock.rst, e57c680 | met |
-| sustained fragments | at most 2 cycles a fragment | 1.999 | signoff bench, make_signoff_late_clock.rst, e57c680 | met |
-| east-port bound with a cut inside a descriptor | 5 cycles a request | 5.013 (testbench allows 10%) | signoff bench, make_signoff_late_clock.rst, e57c680 | met |
-| testbench runs | all pass | 15 of 15 bench items; all 11 runs also at seeds 1 to 12 (132 runs, outside the bench's list, f929d3e) | signoff bench, make_signoff_late_clock.rst, e57c680 | met |
-| coverage | 90% of lines and of branches | 99.9% of lines, 99.4% of branches | signoff coverage, make_signoff_late_clock.rst, e57c680 | met |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20) | signoff mutants, make_signoff_late_clock.rst, e57c680 | met |
-| gate-level simulation | every run on both netlists, four starts | all 22 pass, on the synthesized and the final netlist of this layout | signoff gatesim, make_signoff_late_clock.rst, e57c680 | met |
-| cells | 100,000 planned, 150,000 in the size check (buffers and ties aside) | 166,260 (179,266 with buffers and ties) | signoff size, make_signoff_late_clock.rst, e57c680 | open |
+| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | whole sign-off run: -19.8 ps at SS in func, 34 endpoints (TNS -0.37 ns), all from `sq_ready` into the `sq_out` data registers; met at TT, at FF and in shift. -47.4 ps before the swap stage's late-clock step; -51.4 ps placed | make_signoff_d1f8b67.rst, e57c680; repair_sources_and_swaps.rst | open |
+| hold at SS and FF | slack at least 0 | whole sign-off run: met at every corner in both modes, worst +1.0 ps at FF (the descriptor store's write queue into bank 0); -2.6 ps at FF before the swap stage's hold step | make_signoff_d1f8b67.rst, e57c680; repair_sources_and_swaps.rst | met |
+| maximum transition | 100 ps signals, 70 ps clocks | whole sign-off run: 237 pins over 100 ps at SS, 122 at TT, 96 at FF, worst 406 ps (452, 138 and 99 before the swap stage's slew step); check_clock_slew: 19 pins over 70 ps (13 at SS, 6 at FF), worst 86.6 ps at a leaf buffer | make_signoff_d1f8b67.rst, e57c680; make_signoff_late_clock.rst | open |
+| SLVT share | at most 32% of cells | 12.18% (30,588 of 251,202 cells) | check_vt_share in make signoff, make_signoff_d1f8b67.rst, e57c680 | met |
+| sustained requests | at most 4 cycles a request | 3.998 | signoff bench, make_signoff_d1f8b67.rst, e57c680 | met |
+| sustained fragments | at most 2 cycles a fragment | 1.999 | signoff bench, make_signoff_d1f8b67.rst, e57c680 | met |
+| east-port bound with a cut inside a descriptor | 5 cycles a request | 5.013 (testbench allows 10%) | signoff bench, make_signoff_d1f8b67.rst, e57c680 | met |
+| testbench runs | all pass | 15 of 15 bench items; all 11 runs also at seeds 1 to 12 (132 runs, outside the bench's list, f929d3e) | signoff bench, make_signoff_d1f8b67.rst, e57c680 | met |
+| coverage | 90% of lines and of branches | 99.9% of lines, 99.4% of branches | signoff coverage, make_signoff_d1f8b67.rst, e57c680 | met |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20) | signoff mutants, make_signoff_d1f8b67.rst, e57c680 | met |
+| gate-level simulation | every run on both netlists, four starts | all 22 pass, on the synthesized and the final netlist of this layout | signoff gatesim, make_signoff_d1f8b67.rst, e57c680 | met |
+| cells | 100,000 planned, 150,000 in the size check (buffers and ties aside) | 166,260 (179,266 with buffers and ties) | signoff size, make_signoff_d1f8b67.rst, e57c680 | open |
 | outline | 52% utilization, 1.6 times as tall as wide, at freeze | core 233.712 x 373.680 um, die 238.032 x 378.000 um (89,976.1 um2) | placed_c7_engine_reads, cb77732 | frozen |
-| scan chains | 24, lengths within 2%, shift through all | 24 of 1,187 to 1,188 flops (0.08%); shift through all chains passes | check_scan_chains and check_scan_shift on the final layout, make_signoff_late_clock.rst, e57c680 | met |
-| clock trunk on M5 to M7 | at least 90% of trunk length | 88.35% of 23,420.3 um on the final layout (92.44% on the baseline layout) | report_clock_trunks, make_signoff_late_clock.rst, e57c680; signoff_baseline.rst | open |
-| static IR drop | within 3% per rail | VDD 1.61% (11.3 mV), VSS 2.39% (16.7 mV), over the 11 M9 pin shapes, at 127.85 mW | signoff ir, make_signoff_late_clock.rst, e57c680 | met |
-| routing, DRC, LVS, GDS | signals on M2 to M7, no marker | GDS of the final layout; the route after repair ended clean (9 iterations); routing, drc (on the windows that the check samples) and lvs pass | signoff routing, drc, lvs, make_signoff_late_clock.rst, e57c680 | met |
+| scan chains | 24, lengths within 2%, shift through all | 24 of 1,187 to 1,188 flops (0.08%); shift through all chains passes | check_scan_chains and check_scan_shift on the final layout, make_signoff_d1f8b67.rst, e57c680 | met |
+| clock trunk on M5 to M7 | at least 90% of trunk length | 88.35% of 23,420.3 um on the final layout (92.44% on the baseline layout) | report_clock_trunks, make_signoff_d1f8b67.rst, e57c680; signoff_baseline.rst | open |
+| static IR drop | within 3% per rail | VDD 1.61% (11.3 mV), VSS 2.39% (16.7 mV), over the 11 M9 pin shapes, at 127.86 mW | signoff ir, make_signoff_d1f8b67.rst, e57c680 | met |
+| routing, DRC, LVS, GDS | signals on M2 to M7, no marker | GDS of the final layout; the route after repair ended clean (9 iterations); routing, drc (on the windows that the check samples) and lvs pass | signoff routing, drc, lvs, make_signoff_d1f8b67.rst, e57c680 | met |
 
 What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean route, fill and GDS, whose final layout passes drc, lvs, routing, ir, power, gate-level simulation and hold in a whole sign-off run. What is open is listed in `signoff/pending` with its figures: setup (-19.8 ps) and port skew at the early-clocked `sq_out` registers, the pins over the slew limit (452, or 237 with the slew step), the cell count, the clock-tree slew at 19 pins and the clock trunk share; and no whole sign-off run has judged the layout of the current commit, whose swap stage has the slew step.
 
