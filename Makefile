@@ -171,11 +171,16 @@ export VT_SWAP_SETUP_GUARD_PS ?= 20
 export VT_SWAP_LATE_CLOCK ?= 1
 # 1: the drivers of nets over the transition limit take their SLVT variant, with the hold guard above
 export VT_SWAP_SLEW ?= 1
+# 1: the port registers of clk clocked earlier than their mean by more than VT_SWAP_PORT_SKEW_PCT of the period (the
+# specification's limit), less the margin, get the RVT variant of the clock cells above them, each under the hold guard
+export VT_SWAP_PORT_SKEW ?= 1
+export VT_SWAP_PORT_SKEW_PCT ?= 5
+export VT_SWAP_PORT_SKEW_MARGIN_PS ?= 10
 swap: $(OUT)/6_4_swapped.odb
 $(OUT)/6_3_eco.spef: $(OUT)/6_3_eco.odb
 	$(call logged,EXTRACT_DB=6_3_eco.odb EXTRACT_SPEF=6_3_eco.spef $(OPENROAD) flow/extract.tcl,$(OUT)/6_3_extract.log)
 $(OUT)/swap.hash: FORCE | $(OUT)/6_3_eco.spef
-	@$(STAMP) $@ $(OUT)/6_3_eco.odb $(OUT)/6_3_eco.spef flow/eco_vt.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES) $(VT_SWAP_HOLD_GUARD_PS) $(VT_SWAP_ROUNDS) $(VT_SWAP_SETUP_GUARD_PS) $(VT_SWAP_LATE_CLOCK) $(VT_SWAP_SLEW)
+	@$(STAMP) $@ $(OUT)/6_3_eco.odb $(OUT)/6_3_eco.spef flow/eco_vt.tcl flow/kit_corners.tcl flow/rc.tcl constraints/func.sdc $(DERATES) $(SETTINGS) $(FINISH) -- $(OVERRIDES) $(VT_SWAP_HOLD_GUARD_PS) $(VT_SWAP_ROUNDS) $(VT_SWAP_SETUP_GUARD_PS) $(VT_SWAP_LATE_CLOCK) $(VT_SWAP_SLEW) $(VT_SWAP_PORT_SKEW) $(VT_SWAP_PORT_SKEW_PCT) $(VT_SWAP_PORT_SKEW_MARGIN_PS)
 $(OUT)/6_4_swapped.odb: $(OUT)/swap.hash
 	$(call logged,SWAP_DB_IN=6_3_eco.odb SWAP_SPEF=6_3_eco.spef SWAP_DB_OUT=6_4_swapped.odb $(OPENROAD) flow/eco_vt.tcl,$(OUT)/6_4_swap.log)
 	grep '^swap:' $(OUT)/6_4_swap.log

@@ -5,20 +5,29 @@
 # of the cell keeps at least VT_SWAP_HOLD_GUARD_PS of hold slack; hold is judged as the flow's hold repairs judge it,
 # with the scan enable free and the crossings between clk and ring_clk timed, which covers shift. Clock-tree cells
 # are left alone. A swap that leaves a hold miss at the end is undone. The clock cells that feed only the capture
-# registers of the setup misses left then take their RVT variant (VT_SWAP_LATE_CLOCK), and the swaps run again.
+# registers of the setup misses left then take their RVT variant (VT_SWAP_LATE_CLOCK), as do those above the port
+# registers clocked too early (VT_SWAP_PORT_SKEW); the constraints are then read again and the swaps run again.
 # The drivers of nets over the transition limit take their SLVT variant (VT_SWAP_SLEW).
 # Last, the cells on failing hold paths take a slower variant where setup allows.
 source flow/kit_corners.tcl
 read_db $::env(OUT)/$::env(SWAP_DB_IN)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source flow/rc.tcl
-read_spef -corner slow $::env(OUT)/$::env(SWAP_SPEF)
-read_spef -corner fast $::env(OUT)/$::env(SWAP_SPEF)
+# The constraints take the port budgets from the mean clock arrival at the registers as they are read, so they are
+# read again after the clock steps below, which move arrivals; the parasitics are read after them, since a load set
+# by the constraints is timed wrongly until they are.
+proc read_constraints {} {
+    uplevel #0 {
+        read_sdc constraints/func.sdc
+        source flow/rc.tcl
+        read_spef -corner slow $::env(OUT)/$::env(SWAP_SPEF)
+        read_spef -corner fast $::env(OUT)/$::env(SWAP_SPEF)
+        unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+        unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    }
+}
+read_constraints
 set block [ord::get_db_block]
 set reports $::env(OUT)/reports
-unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 proc setup_figures {} {
     set_case_analysis 0 [get_ports scan_en]
@@ -156,8 +165,8 @@ setup_swaps
 # Late clock: the setup misses that the swaps leave are input paths into registers that are clocked earlier than the
 # clock latency that the port budgets follow (the sq_out data registers, runs/repair_sources_and_swaps.rst). Each
 # clock cell whose registers are all capture registers of failing setup endpoints takes its RVT variant, which
-# delays their clock without a route, and the setup swaps then run again on what still fails. The hold misses that
-# this may bring go to the hold step below. VT_SWAP_LATE_CLOCK = 0 leaves the step out.
+# delays their clock without a route, and the setup swaps run again on what still fails once the constraints are read
+# again, after the port skew step. The hold misses that this may bring go to the hold step below. VT_SWAP_LATE_CLOCK = 0 leaves the step out.
 
 # registers downstream of a clock cell, through clock buffers, inverters and gates
 proc clock_sinks {inst} {
@@ -178,8 +187,8 @@ proc clock_sinks {inst} {
     return $found
 }
 
-proc late_clock_cells {} {
-    global block
+# the capture registers of the failing setup endpoints in mode func, by instance name
+proc failing_capture_registers {} {
     set_case_analysis 0 [get_ports scan_en]
     set targets [dict create]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
@@ -189,6 +198,13 @@ proc late_clock_cells {} {
         dict set targets [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
     }
     unset_case_analysis [get_ports scan_en]
+    return $targets
+}
+
+# the clock cells whose registers are all among the targets (a dict keyed by instance name), found by walking up the
+# clock path from each target register while that holds; with a scope, registers outside it do not count
+proc clock_cells_above {targets {scope ""}} {
+    global block
     set chosen [dict create]
     dict for {name _} $targets {
         set inst [$block findInst $name]
@@ -197,7 +213,6 @@ proc late_clock_cells {} {
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set net [$iterm getNet] }
         }
-        # walk up the clock path while every register below the driver is a target
         while {$net ne "NULL"} {
             set driver ""
             foreach iterm [$net getITerms] {
@@ -206,6 +221,7 @@ proc late_clock_cells {} {
             if {$driver eq "" || [dict exists $chosen [$driver getName]]} { break }
             set all 1
             foreach sink [clock_sinks $driver] {
+                if {$scope ne "" && ![dict exists $scope $sink]} { continue }
                 if {![dict exists $targets $sink]} { set all 0; break }
             }
             if {!$all} { break }
@@ -219,27 +235,173 @@ proc late_clock_cells {} {
             set net $next
         }
     }
-    return [list [dict size $targets] $chosen]
+    return $chosen
 }
 
-if {$::env(VT_SWAP_LATE_CLOCK)} {
-    lassign [late_clock_cells] registers chosen
-    set late 0
+# gives each chosen clock cell its RVT variant, by a swap of masters; returns the dict of swapped names and first masters
+proc clock_cells_to_rvt {chosen step} {
+    set late [dict create]
     dict for {name inst} $chosen {
         set master [[$inst getMaster] getName]
         if {![regsub {_ASAP7_75t_(SL|L)$} $master {_ASAP7_75t_R} target]} { continue }
         set new [[ord::get_db] findMaster $target]
         if {$new eq "NULL"} { continue }
         $inst swapMaster $new
-        puts "swap: late clock, $name $master to $target"
-        incr late
+        puts "swap: $step, $name $master to $target"
+        dict set late $name [list $inst $master]
+    }
+    return $late
+}
+
+set clock_swaps 0
+# the registers below the clock cells that the late-clock step chose
+set late_registers [dict create]
+if {$::env(VT_SWAP_LATE_CLOCK)} {
+    set targets [failing_capture_registers]
+    set chosen [clock_cells_above $targets]
+    dict for {name inst} $chosen {
+        foreach sink [clock_sinks $inst] { dict set late_registers $sink 1 }
+    }
+    set late [clock_cells_to_rvt $chosen "late clock"]
+    incr clock_swaps [dict size $late]
+    lassign [setup_figures] wns tns
+    puts "swap: late clock, [dict size $targets] capture registers, [dict size $chosen] clock cells feed only them,\
+        [dict size $late] to RVT, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
+}
+
+# Port skew: the specification holds the registers on the port paths of clk within VT_SWAP_PORT_SKEW_PCT of the
+# period of their mean clock arrival, at every corner. Two sq_out stage registers came out 4 ps too early
+# (runs/make_signoff_late_clock.rst). The registers that the clock reaches earlier than the mean by more
+# than the limit less VT_SWAP_PORT_SKEW_MARGIN_PS have the clock cells above them take their RVT variant, where every
+# port register below the cell is such a register or one below the late-clock step's cells; registers off the port
+# paths below it are judged by the slack figures: from the smallest branch up, a swap is kept where hold stays at or
+# above the lower of its figure before the step and minus VT_SWAP_HOLD_GUARD_PS, which the hold step can take back
+# (unchecked, a first version of this step reached the tree's level 5 and a hold miss of 69.6 ps), and all are undone
+# if they leave a worse setup slack in mode func. Arrivals are the late ones at the slow corner. VT_SWAP_PORT_SKEW = 0
+# leaves the step out.
+
+# the registers of the clock on paths from its input ports (clock sources and the scan enable aside) or to its output
+# ports, each with its clock pin
+proc port_registers {clock} {
+    set inputs {}
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {$name eq "scan_en" || [get_clocks -quiet $name] ne ""} { continue }
+        lappend inputs $port
+    }
+    set pins {}
+    set_case_analysis 0 [get_ports scan_en]
+    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [$path_end pin]
+    }
+    # a path to an output starts at the clock source; the launching register's clock pin is its last clock pin
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+            -endpoint_path_count 1000] {
+        set launch ""
+        foreach pin [[$path_end path] pins] {
+            if {![get_property $pin is_port] && [get_property $pin is_clock]} { set launch $pin }
+        }
+        if {$launch ne ""} { lappend pins $launch }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set registers [dict create]
+    foreach pin $pins {
+        if {[get_property $pin is_port]} { continue }
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock] || [is_clock_cell $inst]} { continue }
+        set name [$inst getName]
+        if {[dict exists $registers $name]} { continue }
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+        if {[llength $clock_pin] != 1} { continue }
+        set clocks {}
+        foreach c [get_property $clock_pin clocks] { lappend clocks [get_full_name $c] }
+        if {$clock ni $clocks} { continue }
+        dict set registers $name $clock_pin
+    }
+    return $registers
+}
+
+# the clock arrival at each register's clock pin, in ps
+proc clock_arrivals {registers} {
+    set arrivals [dict create]
+    dict for {name pin} $registers {
+        dict set arrivals $name [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# the mean, the earliest register and its arrival, of a dict of arrivals
+proc arrival_spread {arrivals} {
+    set sum 0.0
+    set earliest ""
+    dict for {name arrival} $arrivals {
+        set sum [expr {$sum + $arrival}]
+        if {$earliest eq "" || $arrival < [dict get $arrivals $earliest]} { set earliest $name }
+    }
+    return [list [expr {$sum / [dict size $arrivals]}] $earliest [dict get $arrivals $earliest]]
+}
+
+if {$::env(VT_SWAP_PORT_SKEW)} {
+    set registers [port_registers clk]
+    if {[dict size $registers] == 0} { error "swap: port skew, no port registers of clk found" }
+    lassign [arrival_spread [clock_arrivals $registers]] mean earliest first
+    set limit [expr {[get_property [get_clocks clk] period] * $::env(VT_SWAP_PORT_SKEW_PCT) / 100.0}]
+    set bound [expr {$mean - $limit + $::env(VT_SWAP_PORT_SKEW_MARGIN_PS)}]
+    set early [dict filter [clock_arrivals $registers] script {name arrival} { expr {$arrival < $bound} }]
+    lassign [setup_figures] wns_before tns_before
+    set hold_floor [expr {min([hold_figure], -$guard)}]
+    # registers off the port paths do not count; a clock cell above both early registers and those of the late-clock
+    # step serves both
+    set chosen [clock_cells_above [dict merge $late_registers $early] [dict merge $late_registers $registers]]
+    # from the smallest branch up, each swap is kept where hold stays at or above the lower of its figure before the
+    # step and minus the hold guard, which the hold step can take back
+    set order {}
+    dict for {name inst} $chosen { lappend order [list [llength [clock_sinks $inst]] $name] }
+    set late [dict create]
+    set held 0
+    foreach entry [lsort -integer -index 0 $order] {
+        set name [lindex $entry 1]
+        set one [clock_cells_to_rvt [dict create $name [dict get $chosen $name]] "port skew"]
+        if {[dict size $one] == 0} { continue }
+        set hold [hold_figure]
+        if {$hold < $hold_floor} {
+            lassign [dict get $one $name] inst master
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            puts "swap: port skew, $name back to $master, hold $hold ps"
+            incr held
+            continue
+        }
+        set late [dict merge $late $one]
     }
     lassign [setup_figures] wns tns
-    puts "swap: late clock, $registers capture registers, [dict size $chosen] clock cells feed only them, $late to RVT,\
-        setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
+    puts "swap: port skew, [dict size $registers] port registers of clk, mean [format %.1f $mean] ps, earliest\
+        [format %.1f $first] ps at $earliest, limit [format %.1f $limit] ps; [dict size $early] clocked before\
+        [format %.1f $bound] ps, [dict size $chosen] clock cells above them, [dict size $late] to RVT, $held kept for\
+        hold, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
+    if {[dict size $late] > 0 && $wns < $wns_before} {
+        dict for {name entry} $late {
+            lassign $entry inst master
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        lassign [setup_figures] wns tns
+        puts "swap: port skew, [dict size $late] swaps undone, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
+    } else {
+        incr clock_swaps [dict size $late]
+        lassign [arrival_spread [clock_arrivals $registers]] mean earliest first
+        puts "swap: after port skew, mean [format %.1f $mean] ps, earliest [format %.1f $first] ps at $earliest"
+    }
+}
+
+# with the clock cells swapped, the constraints are read again and the setup swaps run again on what still fails
+if {$clock_swaps > 0} {
+    read_constraints
+    lassign [setup_figures] wns tns
+    puts "swap: constraints read again after $clock_swaps clock swaps, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
     setup_swaps
     lassign [setup_figures] wns tns
-    puts "swap: after late clock, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
+    puts "swap: after the clock steps, setup $wns ps, TNS $tns ps, hold [hold_figure] ps"
 }
 
 # Slew: the drivers of the nets with a pin over the constraints' transition limit take their SLVT variant, whose
