@@ -66,3 +66,5 @@ late_clock_swapped,e57c680,route after repair and swap stage with late clock (ow
 late_clock_signoff,e57c680,final layout (whole sign-off run; flow of 5937e36),-19.8,-372,1.0,,0,32270,make_signoff_late_clock.rst
 slew_step_signoff,e57c680,final layout (sign-off timing checks; flow of 341184b),-19.8,-372,1.0,,0,32270,make_signoff_late_clock.rst
 d1f8b67_signoff,e57c680,final layout (whole sign-off run; flow of d1f8b67),-19.8,-372,1.0,,0,32270,make_signoff_d1f8b67.rst
+port_skew_swapped,e57c680,route after repair and swap stage with port skew step (own STA; flow of a86821d),-5.5,-19,0.4,,0,,swap_port_skew.rst
+port_skew_signoff,e57c680,final layout (sign-off timing checks; flow of a86821d),-4.9,-15,-0.4,,0,32270,swap_port_skew.rst

@@ -4,9 +4,11 @@
 
 ![final layout of runs/repair_sources_and_swaps.rst, runs/make_signoff_late_clock.rst and runs/make_signoff_d1f8b67.rst, whose swap stages change only cell flavours](runs/sntl_final_5fd31c2.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with two changes since, each for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, and e57c680 lets `sq_ready` reach the `sq_out` output register through its flops' load select instead of its clock gate's enable and writes the request FIFO's reserved field as zero, as the specification defines it. The core is fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, a global route stage that repairs slew, hold and setup on its own parasitics, the detailed route, a repair stage on the routed database, a second route of the whole block, threshold-voltage swaps for the setup, hold and slew misses left and a later clock for the early `sq_out` registers (which need no route, since the kit's flavours of a cell share one abstract), fill and GDS; `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`).
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with two changes since, each for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, and e57c680 lets `sq_ready` reach the `sq_out` output register through its flops' load select instead of its clock gate's enable and writes the request FIFO's reserved field as zero, as the specification defines it. The core is fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, a global route stage that repairs slew, hold and setup on its own parasitics, the detailed route, a repair stage on the routed database, a second route of the whole block, threshold-voltage swaps for the setup, hold and slew misses left and a later clock for the early `sq_out` registers and for the port registers clocked too early (which need no route, since the kit's flavours of a cell share one abstract), fill and GDS; `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`).
 
 The latest whole judgement is the `make signoff` of d1f8b67 on the final layout of RTL e57c680 (runs/make_signoff_d1f8b67.rst): `signoff run signoff/sntl.toml` in full, both modes at all three corners, **SIGNOFF OPEN**. 24 checks pass, among them lock, drc, lvs, routing, ir, power (127.86 mW at TT), gatesim, rtl, equiv, bench, coverage, mutants, sdc, constrained and exceptions. Four are open on the pending list: size (166,260 cells against at most 150,000), slack (setup -19.8 ps at SS in func on 34 endpoints, all from the input `sq_ready` into the `sq_out` data registers, whose clock arrives 107 ps before the port budget's reference; setup met at TT and FF and in shift, hold met everywhere), electrical (237 pins over the slew limit at SS, 122 at TT, 96 at FF) and clocks (port skew 59.6 ps at SS against 55.6, two `sq_out` registers). The project's own checks pass utilization (61.23%), SLVT share (12.18%), scan chains, scan shift, the views and the four-state reset check, and fail the clock-tree slew (19 pins over 70 ps, worst 86.6 ps) and the clock trunk share (88.35%), so `make signoff` ends with an error. The whole run before it, of 5937e36 on the same layout without the slew step, had 452 slew pins at SS (runs/make_signoff_late_clock.rst).
+
+The flow of the current commit adds a port skew step to the swap stage (a86821d), which no whole run has judged yet: it gives the leaf buffer above the `sq_out` data registers and the branch of the two early stage registers RVT flavours, each under a hold guard, and reads the constraints again after the clock steps. The sign-off timing and drc checks of its layout, run as check groups, read setup -4.9 ps at SS on 6 endpoints (from -19.8 ps on 34), port skew met at every corner (54.1 ps at SS against 55.6, the clocks check open no more), slew as above, drc pass, and a new hold miss of -0.43 ps at TT on one scan path into a data register, which the stage's hold step does not see since it works at the fast corner only (runs/swap_port_skew.rst).
 
 What moved the figures since the last whole run before this one (the `make signoff` of 0350def, setup -266.1 ps, runs/make_signoff_full.rst): the route after repair ends clean once the repair stage routes every net globally again (runs/route_after_repair_e57c680.rst); setup repair at global route and after routing is no longer bounded at ten moves (runs/setup_repair_bound.rst); the repair stage replaces each constant's buffer tree by a tie cell at each load, buffers the ports beside macros outside the halos, gives SRAM clock pins far from their tree a buffer beside them, and repairs slew with a 20% margin for the second route (runs/repair_sources_and_swaps.rst); and the swap stage gives SLVT flavours to the cells on failing setup paths, RVT flavours to the clock cells that feed only the capture registers left failing (the `sq_out` output gate's branch), slower flavours on failing hold paths, and SLVT drivers to nets over the slew limit, none of which needs a route since the kit's flavours of a cell share one abstract (runs/make_signoff_late_clock.rst). Balancing each clock gate's registers against the ungated ones brought nothing once the repair was unbounded and stays off (runs/gate_balance.rst).
 
@@ -16,8 +18,8 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 
 | target | limit | measured | run, RTL commit | status |
 |---|---|---|---|---|
-| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | whole sign-off run: -19.8 ps at SS in func, 34 endpoints (TNS -0.37 ns), all from `sq_ready` into the `sq_out` data registers; met at TT, at FF and in shift. -47.4 ps before the swap stage's late-clock step; -51.4 ps placed | make_signoff_d1f8b67.rst, e57c680; repair_sources_and_swaps.rst | open |
-| hold at SS and FF | slack at least 0 | whole sign-off run: met at every corner in both modes, worst +1.0 ps at FF (the descriptor store's write queue into bank 0); -2.6 ps at FF before the swap stage's hold step | make_signoff_d1f8b67.rst, e57c680; repair_sources_and_swaps.rst | met |
+| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | whole sign-off run: -19.8 ps at SS in func, 34 endpoints (TNS -0.37 ns), all from `sq_ready` into the `sq_out` data registers; met at TT, at FF and in shift. -47.4 ps before the swap stage's late-clock step; -51.4 ps placed. With the port skew step (a86821d, timing checks only): -4.9 ps, 6 endpoints | make_signoff_d1f8b67.rst, e57c680; repair_sources_and_swaps.rst; swap_port_skew.rst | open |
+| hold at SS and FF | slack at least 0 | whole sign-off run: met at every corner in both modes, worst +1.0 ps at FF (the descriptor store's write queue into bank 0); -2.6 ps at FF before the swap stage's hold step. With the port skew step (a86821d, timing checks only): -0.43 ps at TT on one scan path, met at SS and FF | make_signoff_d1f8b67.rst, e57c680; repair_sources_and_swaps.rst; swap_port_skew.rst | met in the whole run; open with a86821d |
 | maximum transition | 100 ps signals, 70 ps clocks | whole sign-off run: 237 pins over 100 ps at SS, 122 at TT, 96 at FF, worst 406 ps (452, 138 and 99 before the swap stage's slew step); check_clock_slew: 19 pins over 70 ps (13 at SS, 6 at FF), worst 86.6 ps at a leaf buffer | make_signoff_d1f8b67.rst, e57c680; make_signoff_late_clock.rst | open |
 | SLVT share | at most 32% of cells | 12.18% (30,588 of 251,202 cells) | check_vt_share in make signoff, make_signoff_d1f8b67.rst, e57c680 | met |
 | sustained requests | at most 4 cycles a request | 3.998 | signoff bench, make_signoff_d1f8b67.rst, e57c680 | met |
