@@ -1,14 +1,16 @@
 # Threshold-voltage swaps on the routed database, for the setup misses that the route after repair leaves. The kit's
 # L, R and SL variants of each of its 212 cells have one LEF abstract but for their implant layers (compared by
-# flow/trials/lef_vt_compare.py), so a swap leaves every wire as it was routed and needs no route after it.
-# Each round swaps the cells on the failing setup paths, in mode func, to their SLVT variant where every signal pin
-# of the cell keeps at least VT_SWAP_HOLD_GUARD_PS of hold slack; hold is judged as the flow's hold repairs judge it,
-# with the scan enable free and the crossings between clk and ring_clk timed, which covers shift. Clock-tree cells
-# are left alone. A swap that leaves a hold miss at the end is undone. The clock cells that feed only the capture
-# registers of the setup misses left then take their RVT variant (VT_SWAP_LATE_CLOCK), as do those above the port
-# registers clocked too early (VT_SWAP_PORT_SKEW); the constraints are then read again and the swaps run again.
-# The drivers of nets over the transition limit take their SLVT variant (VT_SWAP_SLEW).
-# Last, the cells on failing hold paths take a slower variant where setup allows.
+# flow/trials/lef_vt_compare.py), so a swap leaves every wire as it was routed and needs no route after it. Each round
+# swaps the cells on the failing setup paths, in mode func, to their SLVT variant where every signal pin of the cell
+# keeps at least VT_SWAP_HOLD_GUARD_PS of hold slack; hold is judged as the flow's hold repairs judge it, with the
+# scan enable free and the crossings between clk and ring_clk timed, which covers shift, and at the typical corner
+# too, since a clock cell given a slower flavour moved one scan path's hold below zero there and not at FF. Clock-tree
+# cells are left alone. A swap that leaves a hold miss at the end is undone. The clock cells that feed only the
+# capture registers of the setup misses left then take their RVT variant (VT_SWAP_LATE_CLOCK), as do those above the
+# port registers clocked too early (VT_SWAP_PORT_SKEW); the constraints are then read again and the swaps run again.
+# The drivers of nets over the transition limit take their SLVT variant (VT_SWAP_SLEW). Last, the cells on failing
+# hold paths take a slower variant where setup allows.
+set kit_typical 1
 source flow/kit_corners.tcl
 read_db $::env(OUT)/$::env(SWAP_DB_IN)
 set ::clock_tree_built 1
@@ -21,6 +23,7 @@ proc read_constraints {} {
         source flow/rc.tcl
         read_spef -corner slow $::env(OUT)/$::env(SWAP_SPEF)
         read_spef -corner fast $::env(OUT)/$::env(SWAP_SPEF)
+        read_spef -corner typ $::env(OUT)/$::env(SWAP_SPEF)
         unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
         unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
     }

@@ -1,6 +1,7 @@
 # Settings of the stages from the clock tree to GDS.
 # They live apart from flow/settings.mk so that a change here reruns only those stages.
 export FF_LIBS := $(call corner_libs,FF)
+export TT_LIBS := $(call corner_libs,TT)
 
 # clock tree
 # SLVT buffers give the shortest insertion delay; the SRAMs join the register tree after it is built.
