@@ -149,7 +149,7 @@ The SGL descriptor (NVM Express Base Specification, SGL descriptor formats) is o
 - a Last Segment descriptor (identifier 30h) whose address points at a list of Data Block descriptors in the descriptor store and whose length is 16 times the list's entry count, when the fragment spans several data descriptors;
 - for Dataset Management, a Data Block descriptor pointing at the range list in the descriptor store, of length 16 times the range count.
 
-An address in the descriptor store is ``SGL_BASE`` + 16 x {chunk, entry}, and the SSD side reads it back through ``dsr_`` with ``dsr_addr`` = {chunk, entry}. A list entry is a Data Block descriptor: bytes 0-7 address, 8-11 length, 12-14 zero, 15 = 00h. A range entry is an NVMe Dataset Management range: bytes 0-3 context attributes (zero), 4-7 length in blocks, 8-15 starting LBA. Only UNMAP descriptors with a nonzero block count become ranges, in arrival order.
+An address in the descriptor store is ``SGL_BASE`` + 16 x {chunk, entry}, and the SSD side reads it back through ``dsr_`` with ``dsr_addr`` = {chunk, entry}. A list entry is a Data Block descriptor: bytes 0-7 address, 8-11 length, 12-14 zero, 15 = 00h. A zero-length data descriptor between two descriptors of one fragment is written into that fragment's list like any other, as a zero-length Data Block entry. One at the start or end of a fragment is in no list. A range entry is an NVMe Dataset Management range: bytes 0-3 context attributes (zero), 4-7 length in blocks, 8-15 starting LBA. Only UNMAP descriptors with a nonzero block count become ranges, in arrival order.
 
 CID bits 15:10 carry ``CONTROL.CID_TAG`` and bits 9:0 the index of the fragment's CID entry.
 
@@ -163,7 +163,7 @@ Completions and credits
 
 ``cq_data`` is a 16-byte NVMe completion queue entry: dword 0 [31:0], CID [111:96], status field [127:113] (SC [120:113], SCT [123:121], CRD [125:124], M [126], DNR [127]). Dword 1, the SQ head and SQ identifier and the phase bit are ignored. Completions may arrive in any order.
 
-The block holds 256 completion credits, the depth of its completion FIFO. After a core reset it holds all of them and grants them only once firmware sets ``CONTROL.ENABLE``, one per cycle on ``cq_credit``, 256 cycles in all. From then on it returns one credit for each completion that leaves the FIFO, matched or dropped. The completion engine sends a completion only while it holds a credit. It must zero its credit count and discard the completions that it holds for the block while the block's core reset is asserted. Completions of commands issued before the reset that reach the engine later are sent against the new credits and dropped by the block as stale. Discarding until the credits are granted again would not do, because a command issued right after ENABLE could then complete before the first credit and be lost. Clearing and setting ``CONTROL.ENABLE`` again grants nothing further.
+The block holds 256 completion credits, the depth of its completion FIFO. After a core reset it holds all of them and grants them only once firmware sets ``CONTROL.ENABLE``, one per cycle on ``cq_credit``, 256 cycles in all. From then on it returns one credit for each completion that leaves the FIFO, matched or dropped. The completion engine sends a completion only while it holds a credit. It must zero its credit count and discard the completions that it holds for the block while the block's core reset is asserted. Completions of commands issued before the reset that reach the engine later are sent against the new credits and dropped by the block as stale. Discarding until the credits are granted again would not do, because a command issued right after ENABLE could then complete before the first credit and be lost. Clearing and setting ``CONTROL.ENABLE`` again grants nothing further. Once started, the initial grant runs to its end whatever ENABLE does.
 
 A completion whose CID index is not allocated, or whose tag is not the current ``CID_TAG``, is dropped and counted in ``DROPPED``, and its credit is returned.
 
@@ -190,12 +190,12 @@ beat   bytes   content
 
 Bytes 0 to 11 of beat 0 and the sense bytes are the virtio-scsi command response (``struct virtio_scsi_resp_cmd``), and bytes 16 to 23 the used-ring element. Status CHECK CONDITION always comes with sense data and response OK. OVERRUN, BAD_TARGET and FAILURE come with status 00h and no sense.
 
-The transferred byte count T is blocks x block size for a READ or WRITE that ends GOOD, and 0 otherwise. The buffer total B is the sum of the data descriptor lengths, and 0 for UNMAP. Residual = B - T and used-ring length = 12 + sense_len + (T for a READ), each saturated at 2^32 - 1.
+The transferred byte count T is blocks x block size for a READ or WRITE that ends GOOD, and 0 otherwise. The buffer total B is the sum of the data descriptor lengths, and 0 for UNMAP. For a malformed request other than UNMAP, B sums the lengths in the descriptor slots below the descriptor count that arrived up to and including the beat with ``req_last``. Residual = B - T and used-ring length = 12 + sense_len + (T for a READ), each saturated at 2^32 - 1.
 
 NVMe status mapping
 -------------------
 
-A request whose fragments all complete with status 0 ends GOOD. Otherwise it ends with the status of the failed completion that arrived first at ``cq_``, mapped as below after the NVM Express SCSI Translation Reference (section on status mapping). Any code not listed maps to the last row.
+A request whose fragments all complete with SCT and SC zero ends GOOD (CRD, M and DNR are ignored). Otherwise it ends with the status of the failed completion that arrived first at ``cq_``, mapped as below. The table follows the NVM Express SCSI Translation Reference (revision 1.1, section 7) except in four rows. The reference answers 0/07h and 0/08h with status TASK ABORTED rather than CHECK CONDITION, and 2/86h with ILLEGAL REQUEST 20h/09h. It also maps some of the codes that fall into the last row to other sense data (the aborts for power loss and for fused commands, the end-to-end protection errors and Compare Failure among them). Any code not listed maps to the last row.
 
 =========  ====================================  =====================  ==========
 SCT / SC   NVMe status                           sense key              ASC/ASCQ
@@ -221,14 +221,14 @@ Every mapped failure gives status CHECK CONDITION with sense.
 Register ring
 -------------
 
-Frames travel the ring on ``ring_clk``. A frame that is not a request for this node passes from ``ring_in`` to ``ring_out`` one cycle later. A request for this node (its node field equal to ``ring_node_id``) is removed from the ring, and its response is sent in the first cycle after the access in which no frame passes through. A request that arrives for this node while its previous access is still under way is answered at once with ERROR set and is not performed.
+Frames travel the ring on ``ring_clk``. A frame that is not a request for this node passes from ``ring_in`` to ``ring_out`` one cycle later. A request for this node (its node field equal to ``ring_node_id``) is removed from the ring, and its response is sent in the first cycle after the access in which no frame passes through. A request that arrives for this node while its previous access is still under way is answered at once with ERROR set and is not performed. An access is under way until its response is ready to leave. A request that finds only that response waiting is served, and the response leaves in the slot that the request frees.
 
 =======  =========================================================
 bits     frame
 =======  =========================================================
 63       RESPONSE, 0 in a request
 62       WRITE, 1 for a write, 0 for a read (echoed in the response)
-61:56    node
+61:56    node, the addressed node in a request, this node in a response
 55       ERROR, in a response: no register at the address, or the core was in reset
 54:48    zero
 47:32    register byte address (echoed in the response)
@@ -240,7 +240,7 @@ Registers are 32 bits wide and live in the ``clk`` domain. An access crosses fro
 =========  ============  ====  ==============================================================================================
 address    name          type  content
 =========  ============  ====  ==============================================================================================
-000h       CONTROL       RW    [0] ENABLE, [13:8] CID_TAG, reset 0
+000h       CONTROL       RW    [0] ENABLE, [13:8] CID_TAG, reset 0. Clearing ENABLE stops only the acceptance of request beats. Requests already accepted are decoded, issued and answered.
 004h       STATUS        RO    [0] enabled, [1] initial credits all granted, [2] idle (no request held anywhere in the block)
 008h       SGL_BASE_LO   RW    [31:15] address bits 31:15 of the descriptor-store window, [14:0] read as zero, reset 0
 00Ch       SGL_BASE_HI   RW    address bits 63:32, reset 0
@@ -252,19 +252,19 @@ address    name          type  content
 02Ch       COMPLETIONS   RC    completions received
 030h       DROPPED       RC    completions dropped (unknown CID or stale tag)
 034h       REJECTED      RC    requests answered without an NVMe command, other than GOOD
-038h       NVME_ERRORS   RC    completions with a nonzero status that matched a command
+038h       NVME_ERRORS   RC    completions with a nonzero SCT or SC that matched a command
 800h-BFCh  NS_TABLE      RW    namespace table window, below
 =========  ============  ====  ==============================================================================================
 
-RC counters are 32 bits, wrap, and are cleared by any write. A read of an unmapped address, or a write to a read-only one other than a counter, returns ERROR.
+Bits that the table does not list read as zero and ignore writes. RC counters are 32 bits, wrap, and are cleared by any write. A read of an unmapped address, or a write to a read-only one other than a counter, returns ERROR.
 
-The namespace table holds two 64-bit words for each namespace n: word 2n is the capacity in blocks, and word 2n+1 holds NSID [31:0], the block size shift LBADS [35:32] (9 to 12) and the cut shift [44:40] (0 to 16). Word w is reached at 800h + 8w (bits 31:0) and 804h + 8w (bits 63:32). A write to the low half is held in a staging register, and a write to the high half stores the whole word. A read of either half reads the stored word. The table is SRAM and is not cleared by reset, so firmware writes an entry before it sets the namespace's enable bit.
+The namespace table holds two 64-bit words for each namespace n: word 2n is the capacity in blocks, and word 2n+1 holds NSID [31:0], the block size shift LBADS [35:32] (9 to 12) and the cut shift [44:40] (0 to 16). Word w is reached at 800h + 8w (bits 31:0) and 804h + 8w (bits 63:32). A write to the low half is held in a staging register, and a write to the high half stores the whole word. One staging register serves the whole table, so a write to a high half stores the most recent low-half write, whichever word it was for. A read of either half reads the stored word. Bits 39:36 and 63:45 of word 2n+1 are stored and read back, and are otherwise ignored. The table is SRAM and is not cleared by reset, so firmware writes an entry before it sets the namespace's enable bit.
 
 Shared resources and ordering
 -----------------------------
 
 - A namespace entry is read once for each request, both words in consecutive cycles with no ring access between them. A request decoded while firmware rewrites an enabled namespace sees each word either old or new, so firmware clears the namespace's enable bit around a change. Requests already decoded finish with the values that they read. Clearing an enable bit affects only requests decoded afterwards.
-- Chunks, contexts and CIDs are owned by one request from allocation until its response, and are freed only by the request that holds them. A completion frees its CID as it is matched, and the last completion of a request frees the context and chunks.
+- Chunks, contexts and CIDs are owned by one request from allocation until its last completion, or until the decoder answers it at once, and are freed only by the request that holds them. A completion frees its CID as it is matched, and the last completion of a request frees the context and chunks.
 - When several fragments of one request fail, the first failed completion to arrive at ``cq_`` decides the status, whatever the fragment order.
 - A completion that arrives during or after a core reset for a command issued before it carries the old tag, or an index that is no longer allocated, and is dropped.
 - A ring write to CONTROL, SGL_BASE or NS_ENABLE takes effect for requests decoded after the write completes. Firmware changes SGL_BASE and CID_TAG only while ENABLE is clear.
@@ -274,7 +274,7 @@ Resets
 
 ``rst_n`` resets the core (``clk`` domain) and ``ring_rst_n`` the ring node. Each is synchronized to its own clock, and every flop of the domain is reset synchronously from the synchronizer. Either reset must be held low for at least 80 ns, eight ``ring_clk`` periods, which covers the synchronizers, the clock gates that open during reset, and the ring handshake. The core reset must also reach the completion engine for long enough that no credit and no completion is in flight between the two when it ends.
 
-A core reset alone returns the core to its disabled state: ``req_ready``, ``rsp_valid``, ``sq_valid`` and ``cq_credit`` are low, ``dsr_ready`` is low while the core is in reset, every request in flight is lost without a response, the free lists are full again, and the registers take their reset values (the namespace table SRAM keeps its content). A ring access under way when the core is reset is answered with ERROR. Before setting ENABLE, firmware makes sure that the NVMe queue pair has been drained or recreated, that the completion engine zeroed its credits during the reset, that the virtqueue engine restarts both streams at a first beat, and it writes a new CID_TAG and the namespace table.
+A core reset alone returns the core to its disabled state: ``req_ready``, ``rsp_valid``, ``sq_valid`` and ``cq_credit`` are low, ``dsr_ready`` is low while the core is in reset, every request in flight is lost without a response, the free lists are full again, and the registers take their reset values (the namespace table SRAM keeps its content). A ring access under way when the core is reset is answered with ERROR if the ring node sees the reset before it sees the access acknowledged. Otherwise it is answered as usual, except that a read whose acknowledge the node sampled less than two ``ring_clk`` cycles before the reset reached the registers returns zero data with ERROR clear. A write answered with ERROR at a core reset may or may not have been performed. Before setting ENABLE, firmware makes sure that the NVMe queue pair has been drained or recreated, that the completion engine zeroed its credits during the reset, that the virtqueue engine restarts both streams at a first beat, and it writes a new CID_TAG and the namespace table.
 
 A ring reset alone returns the ring node to idle, loses the frame in flight and any access not yet handed to the core, and leaves the core and its registers untouched. An access already handed over completes in the core, and its response is lost.
 
