@@ -392,6 +392,7 @@ module sntl
   logic [N_ENGINES-1:0] cid_write_ready;
   logic [N_ENGINES-1:0][9:0] cid_write_index;
   cid_entry_t [N_ENGINES-1:0] cid_write_data;
+  logic [N_ENGINES-1:0] cid_write_pending;
   logic [N_ENGINES-1:0] cid_write_done;
 
   logic [N_ENGINES-1:0] context_write_valid;
@@ -437,6 +438,7 @@ module sntl
       .cid_write_ready(cid_write_ready[engine]),
       .cid_write_index(cid_write_index[engine]),
       .cid_write_data(cid_write_data[engine]),
+      .cid_write_pending(cid_write_pending[engine]),
       .cid_write_done(cid_write_done[engine]),
       .context_write_valid(context_write_valid[engine]),
       .context_write_ready(context_write_ready[engine]),
@@ -503,7 +505,6 @@ module sntl
     .clk(clk),
     .reset(reset),
     .test_enable(scan_en),
-    .cid_tag(cid_tag),
     .completion_valid(completion_valid),
     .completion_ready(completion_ready),
     .completion(completion),
@@ -519,6 +520,7 @@ module sntl
     .cid_write_ready(cid_write_ready),
     .cid_write_index(cid_write_index),
     .cid_write_data(cid_write_data),
+    .cid_write_pending(cid_write_pending),
     .cid_write_done(cid_write_done),
     .context_write_valid(context_write_valid),
     .context_write_ready(context_write_ready),

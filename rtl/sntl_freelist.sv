@@ -120,16 +120,25 @@ module sntl_freelist #(
   end
 
   // search stage 1: group from the registered summary
+  // the summary shows a claim only two cycles after it, so without rotation the search
+  // skips the groups of the two claims in flight, which the lowest group would otherwise
+  // get again and again once scattered frees leave it a single free bit.
   logic [GROUP_BITS-1:0] rotation;
   logic [GROUP_BITS-1:0] chosen_group;
   logic group_found;
+  logic search_valid;
+  logic [GROUPS-1:0] search_select;
+  logic [GROUPS-1:0] claim_select;
+  logic [GROUPS-1:0] candidates;
+
+  assign candidates = (ROTATE_BITS > 0) ? summary : summary & ~(search_select & {GROUPS{search_valid}}) & ~claim_select;
 
   always_comb begin
     logic [2*GROUPS-1:0] doubled;
     logic [GROUPS-1:0] rotated;
     logic [GROUPS-1:0] lower_any;
     logic [GROUP_BITS-1:0] offset;
-    doubled = {summary, summary};
+    doubled = {candidates, candidates};
     rotated = doubled[(GROUP_BITS + 1)'(rotation) +: GROUPS];
     lower_any = '0;
     for (int group = 1; group < GROUPS; group++) begin
@@ -144,11 +153,9 @@ module sntl_freelist #(
       end
     end
     chosen_group = rotation + offset;
-    group_found = |summary;
+    group_found = |candidates;
   end
 
-  logic search_valid;
-  logic [GROUPS-1:0] search_select;
   logic [GROUP_BITS-1:0] search_group;
 
   always_ff @(posedge clk) begin
@@ -172,7 +179,6 @@ module sntl_freelist #(
 
   // search stage 2: fetch the group's word
   logic [31:0] word;
-  logic [GROUPS-1:0] claim_select;
   logic [GROUP_BITS-1:0] word_group;
   logic [31:0] selected_word;
   logic [31:0] lowest_bit;

@@ -6,7 +6,6 @@ module sntl_merger
   input  logic clk,
   input  logic reset,
   input  logic test_enable,
-  input  logic [5:0] cid_tag,
 
   input  logic completion_valid,
   output logic completion_ready,
@@ -27,6 +26,7 @@ module sntl_merger
   output logic [N_ENGINES-1:0] cid_write_ready,
   input  logic [N_ENGINES-1:0][9:0] cid_write_index,
   input  cid_entry_t [N_ENGINES-1:0] cid_write_data,
+  input  logic [N_ENGINES-1:0] cid_write_pending,
   output logic [N_ENGINES-1:0] cid_write_done,
 
   input  logic [N_ENGINES-1:0] context_write_valid,
@@ -47,7 +47,7 @@ module sntl_merger
   localparam int ENGINE_BITS = (N_ENGINES > 1) ? $clog2(N_ENGINES) : 1;
   localparam int CID_QUEUE_DEPTH = 2;
   localparam int CONTEXT_QUEUE_DEPTH = 2;
-  localparam int RESPONSE_DEPTH = 2;
+  localparam int RESPONSE_DEPTH = 3;
 
   typedef struct packed {
     logic [8:0] context_index;
@@ -71,10 +71,13 @@ module sntl_merger
   logic [10:0] s0_status;
   logic s1_valid;
   logic s1_fresh;
-  logic [9:0] s1_cid;
+  logic [15:0] s1_cid;
+  logic s1_allocated;
   logic [8:0] s1_held_context;
+  logic s1_held_match;
   logic [10:0] s1_status;
   logic s2_valid;
+  logic s2_match;
   logic [8:0] s2_context;
   logic [10:0] s2_status;
   logic s3_valid;
@@ -108,13 +111,15 @@ module sntl_merger
   logic s2_advance;
   logic s1_advance;
   logic s1_free;
-  logic s0_match;
-  logic s0_drop;
+  logic s1_match;
+  logic s0_allocated;
   logic s0_advance;
+  logic [1:0] drain;
 
   // S1 moves on whenever the S2 wait slot is empty, so that the admission test never
   // reaches back to the completion FIFO or the CID store within one cycle.
   logic s2_wait_valid;
+  logic s2_wait_match;
   logic [8:0] s2_wait_context;
   logic [10:0] s2_wait_status;
 
@@ -148,18 +153,22 @@ module sntl_merger
     end
   end
 
-  // S0 tag and allocation check
+  // S0 allocation check
   // a CID is freed as its entry is registered for S2, and the allocation answer lags the
   // free list by three cycles. S0 therefore also compares the CID in S1 and the three most
-  // recent frees, to drop a repeated completion for a CID that was just retired.
+  // recent frees, so that a repeated completion for a CID that was just retired fails. S1
+  // is compared on the whole CID, because of two completions for one index with different
+  // tags at most one matches the entry. the result travels with the completion, which is
+  // dropped in S2.
   logic previous_free_valid;
   logic [9:0] previous_free_index;
   logic older_free_valid;
   logic [9:0] older_free_index;
   logic recently_freed;
+  logic entry_pending;
   logic [1:0] s0_loaded;
   logic [1:0] arrival_loaded;
-  logic s0_allocated;
+  logic s0_answer;
 
   // the free list answers for the FIFO output, the arrival stage and S0, each for the
   // indices of two cycles before. the registered load decisions pick the answer for the
@@ -168,9 +177,9 @@ module sntl_merger
 
   always_comb begin
     if (s0_loaded[0]) begin
-      s0_allocated = arrival_loaded[1] ? cid_query_allocated[0] : cid_query_allocated[1];
+      s0_answer = arrival_loaded[1] ? cid_query_allocated[0] : cid_query_allocated[1];
     end else begin
-      s0_allocated = s0_loaded[1] ? cid_query_allocated[1] : cid_query_allocated[2];
+      s0_answer = s0_loaded[1] ? cid_query_allocated[1] : cid_query_allocated[2];
     end
   end
 
@@ -179,24 +188,18 @@ module sntl_merger
     arrival_loaded <= {arrival_loaded[0], completion_ready};
   end
 
-  assign recently_freed = (s1_valid & (s1_cid == s0_cid[9:0]))
+  assign recently_freed = (s1_valid & (s1_cid == s0_cid))
                         | (cid_free_valid & (cid_free_index == s0_cid[9:0]))
                         | (previous_free_valid & (previous_free_index == s0_cid[9:0]))
                         | (older_free_valid & (older_free_index == s0_cid[9:0]));
-  assign s0_match = s0_valid & (s0_cid[15:10] == cid_tag) & s0_allocated & ~recently_freed;
-  assign s0_drop = s0_valid & ~s0_match;
-  assign s0_advance = s0_match & s1_free;
-  assign event_dropped = s0_drop;
-  assign event_nvme_error = s0_match & s1_free & (s0_status != 11'd0);
+  assign s0_allocated = s0_answer & ~recently_freed & ~entry_pending;
+  assign s0_advance = s0_valid & s1_free;
 
-  // a completion dropped while S1 is full leaves S0 empty for a cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       s0_valid <= 1'b0;
     end else if (s0_load) begin
       s0_valid <= arrival_valid;
-    end else if (s0_drop) begin
-      s0_valid <= 1'b0;
     end
   end
 
@@ -213,14 +216,14 @@ module sntl_merger
       previous_free_valid <= 1'b0;
       older_free_valid <= 1'b0;
     end else begin
-      cid_free_valid <= s1_advance;
+      cid_free_valid <= s1_advance & s1_match;
       previous_free_valid <= cid_free_valid;
       older_free_valid <= previous_free_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    cid_free_index <= s1_cid;
+    cid_free_index <= s1_cid[9:0];
     previous_free_index <= cid_free_index;
     older_free_index <= previous_free_index;
   end
@@ -244,10 +247,29 @@ module sntl_merger
 
   logic [N_ENGINES-1:0][CID_QUEUE_DEPTH-1:0][9:0] cid_queue_index;
   logic [N_ENGINES-1:0][CID_QUEUE_DEPTH-1:0][8:0] cid_queue_context;
+  logic [N_ENGINES-1:0][CID_QUEUE_DEPTH-1:0][5:0] cid_queue_tag;
   logic [N_ENGINES-1:0][1:0] cid_queue_count;
   logic [N_ENGINES-1:0] cid_queue_write;
   logic [N_ENGINES-1:0] cid_priority_mask;
   logic [3:0][N_ENGINES-1:0] cid_grant;
+
+  // indices whose entry is not written yet
+  // such an index, held by an engine or queued here, still has the entry of its previous
+  // owner, whose tag a completion from before a core reset can carry. a live completion
+  // comes only after its entry is written, so S0 treats the index as unallocated.
+  always_comb begin
+    entry_pending = 1'b0;
+    for (int engine = 0; engine < N_ENGINES; engine++) begin
+      if (cid_write_pending[engine] && cid_write_index[engine] == s0_cid[9:0]) begin
+        entry_pending = 1'b1;
+      end
+      for (int slot = 0; slot < CID_QUEUE_DEPTH; slot++) begin
+        if (2'(slot) < cid_queue_count[engine] && cid_queue_index[engine][slot] == s0_cid[9:0]) begin
+          entry_pending = 1'b1;
+        end
+      end
+    end
+  end
 
   // engine writes keep off the bank that S0 may read, whether or not it advances
   always_comb begin
@@ -276,7 +298,7 @@ module sntl_merger
       for (int engine = 0; engine < N_ENGINES; engine++) begin
         if (cid_grant[bank][engine]) begin
           cid_bank_address[bank] = cid_bank_address[bank] | cid_queue_index[engine][0][9:2];
-          cid_bank_write_data[bank] = cid_bank_write_data[bank] | {23'd0, cid_queue_context[engine][0]};
+          cid_bank_write_data[bank] = cid_bank_write_data[bank] | {17'd0, cid_queue_tag[engine][0], cid_queue_context[engine][0]};
         end
       end
     end
@@ -313,20 +335,28 @@ module sntl_merger
       if (cid_queue_write[engine]) begin
         cid_queue_index[engine][0] <= cid_queue_index[engine][1];
         cid_queue_context[engine][0] <= cid_queue_context[engine][1];
+        cid_queue_tag[engine][0] <= cid_queue_tag[engine][1];
       end
       if (cid_write_valid[engine] && cid_write_ready[engine]) begin
         cid_queue_index[engine][slot] <= cid_write_index[engine];
         cid_queue_context[engine][slot] <= cid_write_data[engine].context_index;
+        cid_queue_tag[engine][slot] <= cid_write_data[engine].tag;
       end
     end
   end
 
-  // S1 CID entry read
-  // the read data is valid only in the first cycle in S1, so it is kept in s1_held_context
-  // when S2 cannot take it then.
+  // S1 CID entry read and tag check
+  // the read data is valid only in the first cycle in S1, so the context and the tag check
+  // are kept in s1_held_context and s1_held_match when S2 cannot take them then. a
+  // completion that fails either check goes on to S2 and is dropped there, and frees nothing.
+  /* verilator lint_off UNUSEDSIGNAL */
+  cid_entry_t s1_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0] s1_context;
 
-  assign s1_context = s1_fresh ? cid_bank_read_data[s1_cid[1:0]][8:0] : s1_held_context;
+  assign s1_entry = cid_bank_read_data[s1_cid[1:0]];
+  assign s1_context = s1_fresh ? s1_entry.context_index : s1_held_context;
+  assign s1_match = s1_allocated & (s1_fresh ? (s1_entry.tag == s1_cid[15:10]) : s1_held_match);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -342,11 +372,13 @@ module sntl_merger
 
   always_ff @(posedge clk) begin
     if (s1_free) begin
-      s1_cid <= s0_cid[9:0];
+      s1_cid <= s0_cid;
+      s1_allocated <= s0_allocated;
       s1_status <= s0_status;
     end
     if (s1_fresh) begin
-      s1_held_context <= cid_bank_read_data[s1_cid[1:0]][8:0];
+      s1_held_context <= s1_entry.context_index;
+      s1_held_match <= s1_entry.tag == s1_cid[15:10];
     end
   end
 
@@ -414,7 +446,15 @@ module sntl_merger
   // a completion enters S3 only when its bank's write queue has room for every context
   // that may still write back ahead of it, and the response queue has room for every
   // context that may still finish, so that S5 never stalls. it also waits while an urgent
-  // creation is for its bank, unless it is directly behind its own request.
+  // creation is for its bank, unless it is directly behind its own request. a head that
+  // drains in this cycle counts as room only when no stage holds its context, because such
+  // a context would have to append again.
+  logic drain_room;
+
+  assign drain_room = drain[s2_context[0]] & ~s2_in_slot0
+                    & ~(s3_valid & (s3_context[0] == s2_context[0]) & s3_in_slot0)
+                    & ~(s4_valid & (s4_context[0] == s2_context[0]) & s4_in_slot0);
+
   always_comb begin
     logic [2:0] writers;
     logic [2:0] responders;
@@ -428,7 +468,7 @@ module sntl_merger
         responders = responders + 3'd1;
       end
     end
-    admit = ({1'b0, context_queue_count[s2_context[0]]} + writers <= 3'(CONTEXT_QUEUE_DEPTH))
+    admit = ({1'b0, context_queue_count[s2_context[0]]} + writers <= 3'(CONTEXT_QUEUE_DEPTH) + 3'(drain_room))
           & ({1'b0, finished_count} + responders <= 3'(RESPONSE_DEPTH))
           & ~(create_urgent & (s2_context[0] == create_bank) & ~(s3_valid & (s3_context == s2_context)));
   end
@@ -447,10 +487,12 @@ module sntl_merger
 
   always_ff @(posedge clk) begin
     if (!s2_valid || s2_advance) begin
+      s2_match <= s2_wait_valid ? s2_wait_match : s1_match;
       s2_context <= s2_wait_valid ? s2_wait_context : s1_context;
       s2_status <= s2_wait_valid ? s2_wait_status : s1_status;
     end
     if (!s2_wait_valid) begin
+      s2_wait_match <= s1_match;
       s2_wait_context <= s1_context;
       s2_wait_status <= s1_status;
     end
@@ -469,9 +511,20 @@ module sntl_merger
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_advance;
+      s3_valid <= s2_advance & s2_match;
       s4_valid <= s3_valid;
       s5_valid <= s4_valid;
+    end
+  end
+
+  // a completion that failed its checks leaves S2 like any other and is counted then
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_dropped <= 1'b0;
+      event_nvme_error <= 1'b0;
+    end else begin
+      event_dropped <= s2_advance & ~s2_match;
+      event_nvme_error <= s2_advance & s2_match & (s2_status != 11'd0);
     end
   end
 
@@ -579,7 +632,6 @@ module sntl_merger
   logic [1:0] spill;
   logic [1:0] blocked;
   logic [1:0] read;
-  logic [1:0] drain;
 
   assign write_back = s5_valid & ~finished;
   assign s5_bank = s5_context[0];
@@ -861,13 +913,13 @@ module sntl_merger
   end
 
   always_ff @(posedge clk) begin
-    logic slot;
-    slot = finished_count[0] ^ finished_pop;
     if (finished_pop) begin
-      finished_queue[0] <= finished_queue[1];
+      for (int slot = 0; slot < RESPONSE_DEPTH - 1; slot++) begin
+        finished_queue[slot] <= finished_queue[slot + 1];
+      end
     end
     if (finished_push) begin
-      finished_queue[slot] <= finished_entry;
+      finished_queue[finished_count - 2'(finished_pop)] <= finished_entry;
     end
   end
 

@@ -118,9 +118,10 @@ package sntl_pkg;
     logic [15:0] head;
   } context_t;
 
-  // one cid store word per fragment
+  // one cid store word per fragment, with the tag that its cid was issued with
   typedef struct packed {
-    logic [22:0] reserved;
+    logic [16:0] reserved;
+    logic [5:0] tag;
     logic [8:0] context_index;
   } cid_entry_t;
 

@@ -209,12 +209,13 @@ module sntl_regs (
 
   assign table_access = in_table & (~access_write | table_high);
 
+  // the read data and error flag are not reset. the ring node can catch the acknowledge
+  // just before a core reset clears it and take them a ring cycle later, so they change
+  // only when the next access is acknowledged.
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_IDLE;
       access_acknowledge <= 1'b0;
-      access_read_data <= '0;
-      access_error <= 1'b0;
       ns_access_valid <= 1'b0;
       ns_access_write <= 1'b0;
       ns_access_address <= '0;

@@ -37,6 +37,7 @@ module sntl_split
   input  logic cid_write_ready,
   output logic [9:0] cid_write_index,
   output cid_entry_t cid_write_data,
+  output logic cid_write_pending,
   input  logic cid_write_done,
 
   output logic context_write_valid,
@@ -1110,7 +1111,9 @@ module sntl_split
   assign cid_ready = (result_issue || early_issue) && !cid_taken && !chunk_hold && context_done[result_flag_tag];
   assign cid_write_valid = result_issue && cid_taken && queued != 2'd2 && (!result_write || list_complete);
   assign cid_write_index = cid_held;
-  assign cid_write_data = {23'd0, request_context[result_tag]};
+  // the entry keeps the tag that the record's cid is built with in the same cycle
+  assign cid_write_data = {17'd0, cid_tag, request_context[result_tag]};
+  assign cid_write_pending = cid_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin

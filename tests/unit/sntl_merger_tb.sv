@@ -47,7 +47,6 @@ module sntl_merger_tb;
     .clk(clk),
     .reset(reset),
     .test_enable(1'b0),
-    .cid_tag(TAG),
     .completion_valid(completion_valid),
     .completion_ready(completion_ready),
     .completion(completion),
@@ -63,6 +62,7 @@ module sntl_merger_tb;
     .cid_write_ready(cid_write_ready),
     .cid_write_index(cid_write_index),
     .cid_write_data(cid_write_data),
+    .cid_write_pending(cid_write_valid),
     .cid_write_done(cid_write_done),
     .context_write_valid(context_write_valid),
     .context_write_ready(context_write_ready),
@@ -289,7 +289,7 @@ module sntl_merger_tb;
       if (dut.s2_valid && !dut.admit) begin
         admission_stalls++;
       end
-      if (dut.finished_count == 2'd2) begin
+      if (dut.finished_count == 2'd3) begin
         response_stalls++;
       end
       if (dut.s5_valid && !dut.forward_last1 && dut.forward_last2) begin
@@ -502,7 +502,7 @@ module sntl_merger_tb;
               engine_cid[engine] = cid;
               cid_write_valid[engine] <= 1'b1;
               cid_write_index[engine] <= 10'(cid);
-              cid_write_data[engine] <= '{reserved: '0, context_index: 9'(engine_context[engine])};
+              cid_write_data[engine] <= '{reserved: '0, tag: TAG, context_index: 9'(engine_context[engine])};
             end
           end
           ENGINE_CID_WAIT: begin
