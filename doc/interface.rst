@@ -151,7 +151,7 @@ The SGL descriptor (NVM Express Base Specification, SGL descriptor formats) is o
 
 An address in the descriptor store is ``SGL_BASE`` + 16 x {chunk, entry}, and the SSD side reads it back through ``dsr_`` with ``dsr_addr`` = {chunk, entry}. A list entry is a Data Block descriptor: bytes 0-7 address, 8-11 length, 12-14 zero, 15 = 00h. A zero-length data descriptor between two descriptors of one fragment is written into that fragment's list like any other, as a zero-length Data Block entry. One at the start or end of a fragment is in no list. A range entry is an NVMe Dataset Management range: bytes 0-3 context attributes (zero), 4-7 length in blocks, 8-15 starting LBA. Only UNMAP descriptors with a nonzero block count become ranges, in arrival order.
 
-CID bits 15:10 carry ``CONTROL.CID_TAG`` and bits 9:0 the index of the fragment's CID entry.
+CID bits 15:10 carry ``CONTROL.CID_TAG`` as it stands when the entry is built, and bits 9:0 the index of the fragment's CID entry.
 
 Descriptor-store read port
 --------------------------
@@ -165,7 +165,7 @@ Completions and credits
 
 The block holds 256 completion credits, the depth of its completion FIFO. After a core reset it holds all of them and grants them only once firmware sets ``CONTROL.ENABLE``, one per cycle on ``cq_credit``, 256 cycles in all. From then on it returns one credit for each completion that leaves the FIFO, matched or dropped. The completion engine sends a completion only while it holds a credit. It must zero its credit count and discard the completions that it holds for the block while the block's core reset is asserted. Completions of commands issued before the reset that reach the engine later are sent against the new credits and dropped by the block as stale. Discarding until the credits are granted again would not do, because a command issued right after ENABLE could then complete before the first credit and be lost. Clearing and setting ``CONTROL.ENABLE`` again grants nothing further. Once started, the initial grant runs to its end whatever ENABLE does.
 
-A completion whose CID index is not allocated, or whose tag is not the current ``CID_TAG``, is dropped and counted in ``DROPPED``, and its credit is returned.
+A completion is matched when its CID index belongs to a command that has been issued and its tag is the one that the command was issued with. Any other completion is dropped and counted in ``DROPPED``, and its credit is returned.
 
 Responses
 ---------
@@ -267,14 +267,14 @@ Shared resources and ordering
 - Chunks, contexts and CIDs are owned by one request from allocation until its last completion, or until the decoder answers it at once, and are freed only by the request that holds them. A completion frees its CID as it is matched, and the last completion of a request frees the context and chunks.
 - When several fragments of one request fail, the first failed completion to arrive at ``cq_`` decides the status, whatever the fragment order.
 - A completion that arrives during or after a core reset for a command issued before it carries the old tag, or an index that is no longer allocated, and is dropped.
-- A ring write to CONTROL, SGL_BASE or NS_ENABLE takes effect for requests decoded after the write completes. Firmware changes SGL_BASE and CID_TAG only while ENABLE is clear.
+- A ring write to CONTROL, SGL_BASE or NS_ENABLE takes effect for requests decoded after the write completes. Firmware changes SGL_BASE and CID_TAG only while ENABLE is clear. Commands issued under the previous tag, a request's later fragments included, complete as usual.
 
 Resets
 ------
 
 ``rst_n`` resets the core (``clk`` domain) and ``ring_rst_n`` the ring node. Each is synchronized to its own clock, and every flop of the domain is reset synchronously from the synchronizer. Either reset must be held low for at least 80 ns, eight ``ring_clk`` periods, which covers the synchronizers, the clock gates that open during reset, and the ring handshake. The core reset must also reach the completion engine for long enough that no credit and no completion is in flight between the two when it ends.
 
-A core reset alone returns the core to its disabled state: ``req_ready``, ``rsp_valid``, ``sq_valid`` and ``cq_credit`` are low, ``dsr_ready`` is low while the core is in reset, every request in flight is lost without a response, the free lists are full again, and the registers take their reset values (the namespace table SRAM keeps its content). A ring access under way when the core is reset is answered with ERROR if the ring node sees the reset before it sees the access acknowledged. Otherwise it is answered as usual, except that a read whose acknowledge the node sampled less than two ``ring_clk`` cycles before the reset reached the registers returns zero data with ERROR clear. A write answered with ERROR at a core reset may or may not have been performed. Before setting ENABLE, firmware makes sure that the NVMe queue pair has been drained or recreated, that the completion engine zeroed its credits during the reset, that the virtqueue engine restarts both streams at a first beat, and it writes a new CID_TAG and the namespace table.
+A core reset alone returns the core to its disabled state: ``req_ready``, ``rsp_valid``, ``sq_valid`` and ``cq_credit`` are low, ``dsr_ready`` is low while the core is in reset, every request in flight is lost without a response, the free lists are full again, and the registers take their reset values (the namespace table SRAM keeps its content). A ring access under way when the core is reset is answered with ERROR if the ring node sees the reset before it sees the access acknowledged. Otherwise it is answered as performed, a read with the value read, although the reset then returns a written register to its reset value. A write answered with ERROR at a core reset may or may not have been performed. Before setting ENABLE, firmware makes sure that the NVMe queue pair has been drained or recreated, that the completion engine zeroed its credits during the reset, that the virtqueue engine restarts both streams at a first beat, and it writes the namespace table and a CID_TAG different from every tag that had commands outstanding before the reset.
 
 A ring reset alone returns the ring node to idle, loses the frame in flight and any access not yet handed to the core, and leaves the core and its registers untouched. An access already handed over completes in the core, and its response is lost.
 

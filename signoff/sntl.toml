@@ -198,4 +198,4 @@ reason = "the core's reset state, reported to the ring node through its synchron
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_error", "u_regs.access_read_data", "u_ring_node.access_write_data", "u_ring_node.access_address", "u_ring_node.access_write"]
-reason = "access fields held stable from request to acknowledge, and taken only under the synchronized request or acknowledge"
+reason = "request fields held stable from request to acknowledge, read data and error held from the acknowledge to the next acknowledged access through a core reset too, each taken only under the synchronized request or acknowledge"
