@@ -330,6 +330,16 @@ def complete(outcome, statuses):
                           is_read=outcome.is_read)
 
 
+def completion_taken(cid, issued):
+    """Whether a completion is matched to its command, given the tag of issue of each allocated CID index.
+
+    The tag compared is the one that the command left with, whatever CID_TAG holds when the completion
+    arrives.  Any other completion is dropped and counted in DROPPED.
+    """
+    index, tag = cid & 0x3FF, cid >> 10 & 0x3F
+    return index in issued and issued[index] == tag
+
+
 def used_element(beats):
     """The used-ring element (id, length) and the residual of a response."""
     first = beats[0]
@@ -430,6 +440,11 @@ def self_test():
     cdb = bytes([WRITE10, 0]) + ((1 << 20) + 9).to_bytes(4, "big") + bytes(4)
     outcome = translate(config, make_beats(lun, cdb, 21, [data_descriptor(0, 512)]))
     expect(len(outcome.immediate) == 1 and outcome.immediate[0] >> 80 & 0xFFFF == 0, "0 blocks past the capacity")
+
+    # completions against the tag of issue
+    expect(completion_taken(5 << 10 | 7, {7: 5}), "tag of issue")
+    expect(not completion_taken(9 << 10 | 7, {7: 5}), "tag changed since issue")
+    expect(not completion_taken(5 << 10 | 8, {7: 5}), "index not allocated")
     return checks
 
 

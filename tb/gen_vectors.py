@@ -34,6 +34,7 @@ OP_PASS = 0x0E
 OP_IN_FLIGHT = 0x0F
 OP_TWIN = 0x10
 OP_SCAN = 0x11
+OP_HOLD = 0x12
 OP_END = 0xFF
 
 # ring flags
@@ -42,11 +43,12 @@ RING_SECOND = 64
 
 # the bench's sequencer waits at these, so submissions queued before one may already be out
 BLOCKING = {OP_RING, OP_WAIT_IDLE, OP_WAIT, OP_RANDOM_WAIT, OP_CORE_RESET, OP_RING_RESET, OP_SCAN,
-            OP_WAIT_RESPONSES}
+            OP_WAIT_RESPONSES, OP_HOLD}
 
 # reset triggers
 NOW, AFTER_REQUEST_BEATS, AFTER_RESPONSE_BEATS, AFTER_SUBMISSIONS = 0, 1, 2, 3
 AFTER_CORE_CYCLES, AFTER_RING_CYCLES, AFTER_CREDITS, AFTER_COMPLETIONS = 4, 5, 6, 7
+AFTER_RING_FRAME_PS = 8
 
 # registers
 CONTROL, STATUS = 0x000, 0x004
@@ -143,7 +145,7 @@ class Script:
         self.emit(OP_WAIT, cycles)
 
     def core_reset(self, length_ps=MINIMUM_RESET_PS, trigger=NOW, count=0, both=False, access=None, settle=True):
-        self.check_trigger(trigger, count)
+        self.check_trigger(trigger, count, access)
         op = OP_CORE_RESET
         self.emit(op, length_ps | trigger << 32 | count << 40 | int(both) << 56 | int(access is not None) << 57)
         if access is not None:
@@ -155,19 +157,25 @@ class Script:
             self.wait(60)
 
     def ring_reset(self, length_ps=MINIMUM_RESET_PS, trigger=NOW, count=0, access=None):
-        self.check_trigger(trigger, count)
+        self.check_trigger(trigger, count, access)
         self.emit(OP_RING_RESET, length_ps | trigger << 32 | count << 40 | int(access is not None) << 57)
         if access is not None:
             self.words.append(access)
 
-    def check_trigger(self, trigger, count):
+    def check_trigger(self, trigger, count, access=None):
+        if trigger == AFTER_RING_FRAME_PS and access is None:
+            raise ValueError(f"{self.name}: a reset after a ring frame needs the access")
         if trigger == AFTER_SUBMISSIONS and count > self.queued_fragments:
             raise ValueError(f"{self.name} seed {self.seed}: a reset after {count} submissions, but only "
                              f"{self.queued_fragments} are queued since the bench last waited")
 
-    def ring_word(self, address, data=0, write=False, flags=0):
+    def ring_word(self, address, data=0, write=False, flags=0, expect=None, mask=0xFFFFFFFF):
         flags |= RING_WRITE if write else 0
-        return word(OP_RING, flags << 496 | address << 480 | (data & model.MASK32) << 448)
+        value = address << 480 | (data & model.MASK32) << 448
+        if expect is not None:
+            flags |= RING_CHECK
+            value |= (expect & model.MASK32) << 416 | mask << 384
+        return word(OP_RING, flags << 496 | value)
 
     def after_core_reset(self):
         self.enabled = False
@@ -219,11 +227,12 @@ class Script:
             raise ValueError("out of used-ring ids")
         return head
 
-    def request(self, beats, statuses=None, ranks=None, gap=0, dw0=None):
+    def request(self, beats, statuses=None, ranks=None, gap=0, dw0=None, delays=None):
         """Queue one request, given its beats; returns the model's outcome.
 
         ranks holds each fragment's completion delay in cycles after the last list fetch of the
-        request, and the completions then arrive in that order.
+        request, and the completions then arrive in that order. delays holds each fragment's
+        completion delay in cycles after its own submission entry, and the order is then the block's.
         """
         outcome = model.translate(self.config, beats)
         head = outcome.head
@@ -233,7 +242,17 @@ class Script:
         if len(statuses) != count:
             raise ValueError(f"{self.name}: id {head} has {count} fragments, {len(statuses)} statuses")
         failing = sum(1 for status in statuses if status)
-        hold = ranks is not None or failing > 1
+        if delays is not None:
+            if ranks is not None or len(delays) != count:
+                raise ValueError(f"{self.name}: id {head} has {count} fragments, {len(delays)} delays")
+
+            # the arrival order is unknown here, so the first failure must be the only one
+            if failing > 1:
+                raise ValueError(f"{self.name}: id {head} has delays and {failing} failing statuses")
+            if not all(0 <= delay < 1 << 16 for delay in delays):
+                raise ValueError(f"{self.name}: id {head} has a delay outside 16 bits")
+            ranks = delays
+        hold = delays is None and (ranks is not None or failing > 1)
         if hold and ranks is None:
             ranks = list(range(count))
         if hold:
@@ -250,7 +269,7 @@ class Script:
         else:
             response = outcome.immediate
         header = head << 480 | len(beats) << 464 | count << 448 | len(response) << 440
-        header |= int(hold) << 439 | (gap & 0x7FFF) << 424
+        header |= int(hold) << 439 | (gap & 0x7FFF) << 424 | int(delays is not None) << 423
         self.emit(OP_REQUEST, header)
         for data, last in beats:
             self.words.append(data | int(last) << 256)
@@ -259,7 +278,7 @@ class Script:
             self.words.append(fragment.entry)
             value = dw0[number] if dw0 else self.random.getrandbits(32)
             info = len(fragment.entries) << 504 | int(fragment.store_pointer) << 503
-            info |= statuses[number] << 488 | value << 456 | (ranks[number] if hold else 0) << 440
+            info |= statuses[number] << 488 | value << 456 | (ranks[number] if ranks is not None else 0) << 440
             self.words.append(info)
             self.words.extend(fragment.entries)
         self.account(outcome, statuses, response)
@@ -308,6 +327,26 @@ class Script:
         for index, entry in enumerate(forbidden):
             value |= entry << 128 * index
         self.emit(OP_SCAN, value)
+
+    def twin(self, tag=None):
+        """A second completion on the CID of the next request's first fetched fragment, sent just before it.
+
+        Its tag is the given one, or the tag of issue with bit 0 inverted.
+        """
+        value = 0 if tag is None else tag | 1 << 8
+        tag = self.tag ^ 1 if tag is None else tag
+        if model.completion_taken(tag << 10, {0: self.tag}):
+            raise ValueError(f"{self.name}: a twin with the tag of issue would be matched")
+        self.emit(OP_TWIN, value)
+        self.counters["dropped"] += 1
+        self.counters["completions"] += 1
+
+    def hold(self, count=0):
+        """Hold back every completion, and wait until count of them are queued."""
+        self.emit(OP_HOLD, 1 | count << 16)
+
+    def release(self):
+        self.emit(OP_HOLD)
 
     def bogus(self, cid, count=1):
         self.emit(OP_BOGUS, cid | count << 32)
@@ -361,16 +400,20 @@ ALL_STATUSES = [(sct, sc) for sct, sc in model.STATUS_MAP] + [(0, 0x05), (1, 0x0
 
 def run_workload(script):
     # four 4 KiB descriptors, 32 blocks of 512 bytes and cut shift 4 give two fragments cut at descriptor boundaries
-    script.knobs(latency=24, jitter=6)
     script.setup()
-    total, start, stop = 800, 128, 576
+    total, start, stop = 3000, 1000, 2600
+
+    # each completion comes 60 to 200 cycles after its own entry, so out of order across requests. The
+    # delays have their own stream, so that the requests and the other random fields stay as they were.
+    latency = random.Random(script.seed)
     for number in range(total):
         opcode = model.READ10 if number % 2 == 0 else model.WRITE10
-        ranks = [1, 0] if number % 3 == 0 else None
-        read_write(script, 0, opcode, 32, [4096] * 4, align=16, ranks=ranks)
+        delays = [latency.randint(60, 200) for _ in range(2)]
+        read_write(script, 0, opcode, 32, [4096] * 4, align=16, delays=delays)
 
-    # the window runs from the 128th to the 576th response, after the pools and fifos have filled and
-    # while more than the request fifo's depth of requests is still to be sent
+    # a block slower than the stream takes several hundred responses to fill to its steady depth, and
+    # the window must close while requests still wait to be sent. The bench fails a window that misses
+    # either.
     script.emit(OP_WAIT_RESPONSES, start)
     script.emit(OP_MEASURE, 1 | 1 << 8)
     script.emit(OP_WAIT_RESPONSES, stop)
@@ -540,9 +583,7 @@ def run_errors(script):
     script.bogus((script.tag ^ 5) << 10 | 3, count=3)
     script.wait_idle()
     for number in range(4):
-        script.emit(OP_TWIN)
-        script.counters["dropped"] += 1
-        script.counters["completions"] += 1
+        script.twin()
         read_write(script, 0, model.READ10, 16, [8192], align=16)
         script.wait_idle()
     script.check_counters()
@@ -776,9 +817,7 @@ def run_reset_core(script):
     script.core_reset(trigger=AFTER_SUBMISSIONS, count=1)
     script.knobs(latency=30, dummy_reads=1)
     script.setup(namespaces=False)
-    script.emit(OP_TWIN, old_tag | 1 << 8)
-    script.counters["dropped"] += 1
-    script.counters["completions"] += 1
+    script.twin(old_tag)
     read_write(script, 0, model.READ10, 8, [4096], align=16, statuses=[status(0, 0x81)])
     script.wait_idle()
     script.check_counters()
@@ -867,6 +906,24 @@ def run_reset_both(script):
         access = script.ring_word(NS_ENABLE_LO, flags=RING_EITHER)
         script.core_reset(trigger=AFTER_CORE_CYCLES, count=delay, access=access)
         script.ring(CONTROL, expect=0)
+
+    # table reads with their data checked, met by a core reset from 2 to 10 ns after the node takes them,
+    # in 100 ps steps. The reset then acts around the core's acknowledge, and the answer must be ERROR or
+    # the stored word. The table keeps its content through the resets.
+    stored = {80: 0x5A3C96E1_0F87D2B4, 81: 0xC3A50F69_1E2D4B78}
+    for number, value in stored.items():
+        address = NS_TABLE + 8 * number
+        script.ring(address, value & model.MASK32, write=True)
+        script.ring(address + 4, value >> 32, write=True)
+    for step, delay in enumerate(range(2000, 10001, 100)):
+        number = 80 + step % 2
+        half = step // 2 % 2
+        value = stored[number] >> 32 * half & model.MASK32
+        access = script.ring_word(NS_TABLE + 8 * number + 4 * half, flags=RING_EITHER, expect=value)
+        script.core_reset(trigger=AFTER_RING_FRAME_PS, count=delay, access=access)
+    for number, value in stored.items():
+        script.ring(NS_TABLE + 8 * number, expect=value & model.MASK32)
+        script.ring(NS_TABLE + 8 * number + 4, expect=value >> 32)
 
     # a ring reset in each ring_clk cycle of an access
     script.setup(namespaces=False)
@@ -967,6 +1024,52 @@ def split_bytes(rng, total, count):
     return [512 * (high - low) for low, high in zip(edges, edges[1:])]
 
 
+def run_cid_tag(script):
+    script.knobs(latency=40, jitter=20, idle_timeout=500)
+    script.setup(tag=5)
+
+    # ten requests leave 25 entries under tag 5, and their completions are held until firmware has
+    # cleared ENABLE and set tag 9. Each request must still end GOOD, and nothing may be held after.
+    script.hold()
+    for number in range(10):
+        opcode = model.READ10 if number % 2 == 0 else model.WRITE10
+        if number % 2 == 0:
+            read_write(script, 0, opcode, 48, [4096] * 6, align=16)
+        else:
+            read_write(script, 0, opcode, 32, [4096] * 4, align=16)
+    script.hold(count=25)
+    script.ring(CONTROL, 5 << 8, write=True)
+    script.ring(CONTROL, 9 << 8, write=True)
+    script.ring(CONTROL, 1 | 9 << 8, write=True)
+    script.release()
+    script.wait_idle()
+    script.ring(STATUS, expect=0b111, mask=0b111)
+    script.check_counters()
+
+    # the same with the new tag on a second completion of a held CID, ahead of the real one. That tag
+    # is current when it arrives but is not the tag of issue, so the twin is dropped.
+    script.hold()
+    script.twin(13)
+    for number in range(6):
+        read_write(script, 1, model.READ10 if number % 2 else model.WRITE10, 20, [12288, 20480, 40960, 8192],
+                   align=8, offset=5)
+    script.hold(count=25)
+    script.ring(CONTROL, 9 << 8, write=True)
+    script.ring(CONTROL, 13 << 8, write=True)
+    script.ring(CONTROL, 1 | 13 << 8, write=True)
+    script.release()
+    script.wait_idle()
+    script.ring(STATUS, expect=0b111, mask=0b111)
+    script.check_counters()
+
+    # traffic under the new tag
+    for number in range(40):
+        read_write(script, 0, model.READ10 if number % 2 else model.WRITE10, 32, [4096] * 4, align=16)
+    script.wait_idle()
+    script.ring(STATUS, expect=0b111, mask=0b111)
+    script.check_counters()
+
+
 def run_dsr_full(script):
     script.knobs(latency=16, jitter=64, dummy_reads=1, completion_burst=24)
     script.setup()
@@ -1030,6 +1133,7 @@ RUNS = {
     "reset_ring": run_reset_ring,
     "reset_both": run_reset_both,
     "dsr_full": run_dsr_full,
+    "cid_tag": run_cid_tag,
     "random": run_random,
 }
 SEEDS = {"reset_both": 1, "random": 2}

@@ -39,6 +39,7 @@ module sntl_tb;
   localparam logic [7:0] OP_IN_FLIGHT = 8'h0f;
   localparam logic [7:0] OP_TWIN = 8'h10;
   localparam logic [7:0] OP_SCAN = 8'h11;
+  localparam logic [7:0] OP_HOLD = 8'h12;
   localparam logic [7:0] OP_END = 8'hff;
 
   // ring operation flags
@@ -164,6 +165,7 @@ module sntl_tb;
   int request_fragments [MAX_REQUESTS];
   int request_response_beats [MAX_REQUESTS];
   bit request_hold [MAX_REQUESTS];
+  bit request_timed [MAX_REQUESTS];
   int request_gap [MAX_REQUESTS];
   int request_first_fragment [MAX_REQUESTS];
   int request_state [MAX_REQUESTS];
@@ -177,6 +179,7 @@ module sntl_tb;
   int fragment_word [MAX_FRAGMENTS];
   int fragment_request [MAX_FRAGMENTS];
   int fragment_cid [MAX_FRAGMENTS];
+  longint fragment_due [MAX_FRAGMENTS];
   int cid_owner [int];
   int stale_cids [$];
 
@@ -222,6 +225,7 @@ module sntl_tb;
 
   // stream events for triggers and figures
   longint request_beat_events = 0;
+  longint request_starts = 0;
   longint response_beat_events = 0;
   longint submission_events = 0;
   longint response_events = 0;
@@ -283,6 +287,7 @@ module sntl_tb;
         if (sending >= 0) begin
           if (sending_beat == 0) begin
             request_state[sending] = STATE_SENDING;
+            request_starts++;
           end
           sending_beat++;
           if (sending_beat == request_beats[sending]) begin
@@ -423,6 +428,7 @@ module sntl_tb;
   } completion_t;
 
   completion_t completion_queue [$];
+  bit completions_held = 1'b0;
   bit twin_armed = 1'b0;
   bit twin_tag_given = 1'b0;
   logic [5:0] twin_tag = '0;
@@ -457,7 +463,10 @@ module sntl_tb;
       schedule_completion(cycle + completion_latency + jitter, -1, twin, 1'b1);
       twin_armed = 1'b0;
     end
-    if (!request_hold[request]) begin
+    if (request_timed[request]) begin
+      schedule_completion(fragment_due[fragment] > cycle ? fragment_due[fragment] : cycle, fragment,
+                          16'(fragment_cid[fragment]), 1'b0);
+    end else if (!request_hold[request]) begin
       schedule_completion(cycle + completion_latency + jitter, fragment, 16'(fragment_cid[fragment]), 1'b0);
     end else if (request_fetched[request] == request_fragments[request]) begin
       for (int other = 0; other < request_fragments[request]; other++) begin
@@ -518,6 +527,11 @@ module sntl_tb;
     end
     cid_owner[cid_index] = found;
     fragment_cid[found] = int'(entry[31:16]);
+    if (request_timed[fragment_request[found]]) begin
+      logic [511:0] info;
+      info = fragment_info(found);
+      fragment_due[found] = cycle + longint'(info[455:440]);
+    end
     if (request_issued[fragment_request[found]] == 0) begin
       requests_in_flight++;
       if (requests_in_flight > max_requests_in_flight) begin
@@ -715,7 +729,7 @@ module sntl_tb;
           burst_left = completion_queue.size();
         end
       end
-      if (credits > 0 && completion_queue.size() > 0 && completion_queue[0].due <= cycle &&
+      if (credits > 0 && !completions_held && completion_queue.size() > 0 && completion_queue[0].due <= cycle &&
           (completion_burst == 0 || burst_left > 0)) begin
         completion_t item;
         logic [511:0] info;
@@ -803,6 +817,12 @@ module sntl_tb;
   bit ring_expected_either [$];
   int ring_responses = 0;
 
+  // the last request that the node took, and the last response that it sent
+  int frames_taken = 0;
+  real frame_taken_ns = 0.0;
+  logic [63:0] ring_last_response = '0;
+  real ring_last_response_ns = 0.0;
+
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     if (ring_quiet_check && ring_out_valid) begin
@@ -813,6 +833,10 @@ module sntl_tb;
       pass_next_valid = 1'b0;
       pass_driven_valid = 1'b0;
     end else begin
+      if (ring_in_valid && ring_in_frame[61:56] == NODE && !ring_in_frame[63]) begin
+        frames_taken++;
+        frame_taken_ns = $realtime;
+      end
       if (pass_next_valid) begin
         if (!ring_out_valid || ring_out_frame != pass_next) begin
           fail($sformatf("ring frame %016h did not pass through (valid %0b frame %016h)", pass_next,
@@ -821,6 +845,8 @@ module sntl_tb;
       end else if (ring_out_valid) begin
         int match;
         match = -1;
+        ring_last_response = ring_out_frame;
+        ring_last_response_ns = $realtime;
         for (int index = 0; index < ring_expected.size() && match < 0; index++) begin
           if ((ring_out_frame & ring_expected_mask[index]) == (ring_expected[index] & ring_expected_mask[index])) begin
             match = index;
@@ -920,9 +946,17 @@ module sntl_tb;
   endtask
 
   // resets
+  real core_reset_ns = 0.0;
+  real dsr_ready_fell_ns = 0.0;
+
+  always @(negedge dsr_ready) begin
+    dsr_ready_fell_ns = $realtime;
+  end
+
   task automatic core_reset(input real length_ns);
     @(negedge clk);
     rst_n = 1'b0;
+    core_reset_ns = $realtime;
     enable_written = 1'b0;
     repeat (CORE_SETTLE) @(posedge clk);
     core_in_reset = 1'b1;
@@ -998,6 +1032,7 @@ module sntl_tb;
       3: start = submission_events;
       6: start = credit_pulses;
       7: start = completions_sent;
+      8: start = frames_taken;
       default: start = 0;
     endcase
 
@@ -1033,6 +1068,17 @@ module sntl_tb;
       end
       4: repeat (count) @(posedge clk);
       5: repeat (count) @(posedge ring_clk);
+
+      // count is in ps from the ring edge at which the node took the request
+      8: begin
+        while (frames_taken == start && waited < idle_timeout) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (frames_taken != start && real'(count) / 1000.0 > $realtime - frame_taken_ns) begin
+          #(real'(count) / 1000.0 - ($realtime - frame_taken_ns));
+        end
+      end
       default: ;
     endcase
     if (waited >= idle_timeout) begin
@@ -1040,6 +1086,33 @@ module sntl_tb;
                      test_name, seed, trigger, count, start, idle_timeout, credit_pulses));
       report_open();
     end
+  endtask
+
+  // a ring read met by a core reset, sorted by what the ports show: ERROR, or OK sent before or after
+  // dsr_ready fell. OK after it means that the core had answered when its reset acted.
+  int reset_reads_error = 0;
+  int reset_reads_ok_before = 0;
+  int reset_reads_ok_after = 0;
+
+  task automatic report_reset_read(input logic [511:0] access);
+    string verdict;
+    logic [31:0] expected;
+    expected = access[447:416];
+    if (ring_last_response_ns < frame_taken_ns) begin
+      verdict = "no response";
+    end else if (ring_last_response[55]) begin
+      verdict = "ERROR";
+      reset_reads_error++;
+    end else if (ring_last_response_ns > dsr_ready_fell_ns && dsr_ready_fell_ns > core_reset_ns) begin
+      verdict = $sformatf("OK %08h after the core reset acted", ring_last_response[31:0]);
+      reset_reads_ok_after++;
+    end else begin
+      verdict = $sformatf("OK %08h", ring_last_response[31:0]);
+      reset_reads_ok_before++;
+    end
+    $display("read of %03h (holds %08h): rst_n fell %0.2f ns after the node took it, dsr_ready %0.2f ns after that, response %0.2f ns after that: %s",
+             access[495:480], expected, core_reset_ns - frame_taken_ns, dsr_ready_fell_ns - core_reset_ns,
+             ring_last_response_ns - dsr_ready_fell_ns, verdict);
   endtask
 
   // requests
@@ -1056,6 +1129,7 @@ module sntl_tb;
     request_fragments[request] = int'(header[463:448]);
     request_response_beats[request] = int'(header[447:440]);
     request_hold[request] = header[439];
+    request_timed[request] = header[423];
     request_gap[request] = int'(header[438:424]);
     request_first_fragment[request] = fragment_count;
     request_issued[request] = 0;
@@ -1184,6 +1258,7 @@ module sntl_tb;
   longint measure_cycle = 0;
   longint measure_responses = 0;
   longint measure_submissions = 0;
+  longint measure_held = 0;
 
   task automatic measure(input logic [511:0] word);
     string prefix;
@@ -1198,6 +1273,7 @@ module sntl_tb;
       mark_credit = credit_empty_cycles;
       mark_completion = completions_sent;
       mark_beats = request_beat_events;
+      measure_held = request_starts - response_events;
       if (word[8]) begin
         $display("FIGURE window_start_ns %0.1f", $realtime);
       end
@@ -1214,10 +1290,22 @@ module sntl_tb;
                cycle - measure_cycle, request_beat_events - mark_beats, request_stall_cycles - mark_stall,
                submission_valid_cycles - mark_submission, read_cycles - mark_read, completions_sent - mark_completion,
                credit_empty_cycles - mark_credit);
+      $display("requests in the block %0d at the window's start and %0d at its end, %0d not yet started",
+               measure_held, request_starts - response_events, send_queue.size());
       $display("FIGURE %scycles_per_request %0.3f", prefix, real'(cycle - measure_cycle) / requests);
       $display("FIGURE %scycles_per_fragment %0.3f", prefix, real'(cycle - measure_cycle) / fragments);
       if (word[8]) begin
         $display("FIGURE window_end_ns %0.1f", $realtime);
+
+        // a window that outlasts the request stream measures the drain, and one that opens while the block
+        // still fills measures the fill, so neither gives the sustained rate
+        if (send_queue.size() == 0) begin
+          fail("the request stream ran out before the end of the measurement window");
+        end
+        if (request_starts - response_events - measure_held > longint'(requests) / 50) begin
+          fail($sformatf("the block took in %0d more requests than it answered in the window, so it was still filling",
+                         request_starts - response_events - measure_held));
+        end
 
         // the phase of the window moves both figures by about 0.1%, so a run fails only well past that
         if (real'(cycle - measure_cycle) / requests > GOAL_CYCLES_PER_REQUEST * RATE_ALLOWANCE ||
@@ -1355,6 +1443,9 @@ module sntl_tb;
           if (ring_expected.size() > 0) begin
             ring_wait(ring_responses + ring_expected.size(), "an access under way at reset");
           end
+          if (trigger == 8) begin
+            report_reset_read(vectors[word - 1]);
+          end
         end
         OP_STALE: begin
           repeat (int'(op[15:0])) begin
@@ -1412,6 +1503,20 @@ module sntl_tb;
           measure(op);
           word++;
         end
+        OP_HOLD: begin
+          int waited;
+          completions_held = op[0];
+          waited = 0;
+          while (completions_held && completion_queue.size() < int'(op[31:16]) && waited < idle_timeout) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (completions_held && completion_queue.size() < int'(op[31:16])) begin
+            fail($sformatf("%0d completions held, expected %0d", completion_queue.size(), op[31:16]));
+            report_open();
+          end
+          word++;
+        end
         OP_PASS: begin
           ring_slot_t slot;
           slot.frame = op[63:0];
@@ -1441,6 +1546,10 @@ module sntl_tb;
              request_count, response_events, submission_events, fetch_events, credit_pulses);
     $display("%0d first reads after a core reset accepted at once, %0d returned", first_reads_accepted,
              first_reads_returned);
+    if (reset_reads_error + reset_reads_ok_before + reset_reads_ok_after > 0) begin
+      $display("ring reads met by a core reset: %0d answered ERROR, %0d OK after the core reset acted, %0d OK before it",
+               reset_reads_error, reset_reads_ok_after, reset_reads_ok_before);
+    end
     if (first_reads_returned != first_reads_accepted) begin
       fail("a first read after a core reset did not return");
     end
