@@ -401,7 +401,7 @@ ALL_STATUSES = [(sct, sc) for sct, sc in model.STATUS_MAP] + [(0, 0x05), (1, 0x0
 def run_workload(script):
     # four 4 KiB descriptors, 32 blocks of 512 bytes and cut shift 4 give two fragments cut at descriptor boundaries
     script.setup()
-    total, start, stop = 3000, 1000, 2600
+    total, start, stop = 8000, 1000, 7400
 
     # each completion comes 60 to 200 cycles after its own entry, so out of order across requests. The
     # delays have their own stream, so that the requests and the other random fields stay as they were.
@@ -413,7 +413,8 @@ def run_workload(script):
 
     # a block slower than the stream takes several hundred responses to fill to its steady depth, and
     # the window must close while requests still wait to be sent. The bench fails a window that misses
-    # either.
+    # either. The spread of the completion times moves each end of the window by about ten cycles, so
+    # the window spans 6,400 responses to keep that well inside the rate allowance.
     script.emit(OP_WAIT_RESPONSES, start)
     script.emit(OP_MEASURE, 1 | 1 << 8)
     script.emit(OP_WAIT_RESPONSES, stop)

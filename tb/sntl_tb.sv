@@ -1302,7 +1302,7 @@ module sntl_tb;
         if (send_queue.size() == 0) begin
           fail("the request stream ran out before the end of the measurement window");
         end
-        if (request_starts - response_events - measure_held > longint'(requests) / 50) begin
+        if (request_starts - response_events - measure_held > longint'(requests) / 200) begin
           fail($sformatf("the block took in %0d more requests than it answered in the window, so it was still filling",
                          request_starts - response_events - measure_held));
         end
