@@ -1259,6 +1259,7 @@ module sntl_tb;
   longint measure_responses = 0;
   longint measure_submissions = 0;
   longint measure_held = 0;
+  longint measure_starts = 0;
 
   task automatic measure(input logic [511:0] word);
     string prefix;
@@ -1274,13 +1275,16 @@ module sntl_tb;
       mark_completion = completions_sent;
       mark_beats = request_beat_events;
       measure_held = request_starts - response_events;
+      measure_starts = request_starts;
       if (word[8]) begin
         $display("FIGURE window_start_ns %0.1f", $realtime);
       end
     end else begin
       real requests;
       real fragments;
-      requests = real'(response_events - measure_responses);
+      // The workload counts the requests taken in, whose times do not scatter with the completion latency as
+      // the responses' do, and the steady-state test below holds them to the responses.
+      requests = word[8] ? real'(request_starts - measure_starts) : real'(response_events - measure_responses);
       fragments = real'(submission_events - measure_submissions);
       if (requests < 1.0 || fragments < 1.0) begin
         fail("nothing measured");
@@ -1307,7 +1311,7 @@ module sntl_tb;
                          request_starts - response_events - measure_held));
         end
 
-        // the phase of the window moves both figures by about 0.1%, so a run fails only well past that
+        // the phase of the window moves both figures by one request or entry at most, so a run fails only past that
         if (real'(cycle - measure_cycle) / requests > GOAL_CYCLES_PER_REQUEST * RATE_ALLOWANCE ||
             real'(cycle - measure_cycle) / fragments > GOAL_CYCLES_PER_FRAGMENT * RATE_ALLOWANCE) begin
           fail($sformatf("workload below its sustained rate of one request in %0.1f cycles and one fragment in %0.1f",
