@@ -30,8 +30,10 @@ receiver does not expect in its present state is an assertion failure.
    * - Actor
      - Behaviour in the model
    * - split engine
-     - takes a free CID index for an idle request, writes the CID entry,
-       then issues the submission under the current tag
+     - takes a free CID index for a request as it is accepted, writes the
+       CID entry with the live ``CID_TAG``, and then issues the submission
+       with the tag of that entry. Entry writes and issues go on while
+       ENABLE is clear.
    * - SSD
      - holds issued commands and completes them in any order
    * - completion engine
@@ -40,21 +42,34 @@ receiver does not expect in its present state is an assertion failure.
    * - completion FIFO
      - two entries (256 in the design), cleared by core reset
    * - ``sntl_cq_in`` and merger
-     - drain one FIFO entry, return one credit, look up the CID, check the
-       allocated bit and the tag, and retire the request and free the CID
-       on a match, or drop the completion
+     - drain one FIFO entry, return one credit and look up the CID. The
+       completion is accepted if its index is allocated, its entry has been
+       written and CID bits 15:10 equal the tag in the entry. It then
+       retires the request and frees the CID. Any other completion is
+       dropped.
+   * - CID store
+     - keeps its words through a free and through a core reset
    * - firmware
-     - after each reset, changes the CID tag and sets enable, after which
-       the block grants its full credit count one at a time
+     - writes ``CID_TAG`` and sets ENABLE after power-on and after each
+       reset, and can clear ENABLE once with commands outstanding and write
+       a new tag before it sets ENABLE again. After a reset it never writes
+       a tag that a command outstanding at the reset carried.
+   * - credit grant
+     - the full credit count, one credit at a time, once after each reset
+       when ENABLE is first set, and not again when ENABLE is set again
    * - core reset
      - can be asserted in any state, clears the block's flops, and fails
        every request held by the block back to the driver
 
-The smallest size at which requests collide is used: two CID indices, two
-tag values, FIFO depth 2, three requests and one core reset. Each
-completion carries the identity of its request and the reset epoch in which
-it was issued. These two fields are checking data only and are not sent by
-the SSD.
+The smallest size at which requests collide is used: two CID indices,
+three tag values, FIFO depth 2, three requests, one core reset and one tag
+change with ENABLE clear. Three tags are the fewest that always leave
+firmware a tag to write. With two, a tag change followed by a reset with
+commands outstanding under both tags bars both, and the model deadlocks.
+The tags form a scalarset, so the verifier keeps one state for all states
+that differ only by a renaming of tags. Each completion carries the
+identity of its request and the reset epoch in which it was issued. These
+two fields are checking data only and are not sent by the SSD.
 
 .. list-table:: Checks of the CID life cycle model
    :header-rows: 1
@@ -69,14 +84,15 @@ the SSD.
      - assertion at lookup
    * - a matched completion was issued after the last reset
      - assertion at lookup
-   * - a matched CID has been issued, not only allocated
+   * - a matched CID has been issued, not only allocated or written
      - assertion at lookup
    * - the completion FIFO never receives an entry while full
      - assertion at the FIFO
    * - the completion engine never holds more credits than FIFO entries
      - assertion at credit return
    * - outside reset, credits held, in flight, spent and still to grant add
-       up to the FIFO depth once enabled and to zero before
+       up to the FIFO depth once the grant after the reset has started and
+       to zero before
      - invariant
    * - from every state the block can reach idle, with every CID free, all
        credits at the completion engine and nothing held by the SSD
@@ -84,6 +100,20 @@ the SSD.
 
 Rules fixed by the model
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+A completion is matched against the tag that its command was issued with.
+The split engine writes the live ``CID_TAG`` into the CID entry in the
+cycle in which it forms the CID of the submission, and S1 compares CID
+bits 15:10 with that stored tag. Firmware can therefore change
+``CID_TAG`` while ENABLE is clear with commands outstanding, and those
+commands still complete. A match against the live register would drop
+their completions, and their CIDs would never be freed.
+
+A completion is accepted only for an index that is allocated and whose new
+entry has been written. An index that an engine holds, or whose entry
+write is still queued, counts as unallocated. Its store word is still the
+previous owner's, and after a core reset a stale completion can carry that
+word's tag.
 
 The completion engine holds its credit count for the block at zero for as
 long as the block's core reset is asserted, and discards the completions it
@@ -100,21 +130,28 @@ completion that lands in the emptied FIFO, leaves the two sides with
 different credit counts.
 
 Firmware is not assumed to drain the NVMe queue pair before it sets
-enable. Completions issued before the reset then reach the block after it
-is enabled, and the tag check drops them. With one reset and two tag values
-this is safe. With more resets than tag values, a completion kept from an
-older epoch could match a reused tag, so the drain before enable remains
-the rule for firmware.
+enable. Completions of commands issued before a reset then reach the block
+after it is enabled. After a core reset, firmware must write a
+``CID_TAG`` that differs from every tag carried by a command outstanding at
+the reset. Otherwise an index reused under that tag gives a CID that the
+SSD may still hold, and the stale completion can match the new entry. The
+model bars those tags for every later write of ``CID_TAG``, including a
+change made with ENABLE clear after the reset.
 
 Left out of the CID model
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model does not contain the CID store's banks, the merger pipeline, the
-free-list prefetch queues or the counters. The FIFO entry, the lookup and
-the CID free are one atomic step, so the cycle in which the CID is returned
-to the free list is not checked here. The submission path to the SSD has no
-latency and no back-pressure. Only one reset is taken, and the ring and its
-reset are not modelled.
+free-list prefetch queues or the counters. Accepting a request and
+allocating its CID are one step, so a CID is allocated only while ENABLE
+is set. The entry write is one step, although the RTL takes the tag as the
+write enters the CID write queue, which is the cycle in which the
+submission's CID is formed. The FIFO entry, the lookup and the CID free
+are one atomic step, so the cycle in which the CID is returned to the free
+list, and the window of recent frees that S0 compares, are not checked
+here. The submission path to the SSD has no latency and no back-pressure.
+Only one reset and one tag change are taken, so tags reused across several
+resets are not checked, and the ring and its reset are not modelled.
 
 Merger pipeline
 ---------------
@@ -131,11 +168,13 @@ or not in each cycle.
    * - Stage
      - Operation
    * - S0
-     - completion taken from the skid buffer, tag and allocated-bit check
+     - completion taken from the skid buffer, allocation check
    * - S1
-     - CID store read, with priority over the split engines' CID writes
+     - CID store read, with priority over the split engines' CID writes,
+       and compare of the entry's tag with CID bits 15:10
    * - S2
-     - CID entry registered, giving the context index c, admission check
+     - CID entry registered, giving the context index c, admission check.
+       A completion that failed a check leaves S2 without entering S3.
    * - S3
      - write-queue lookup for c, capture of the queued value on a hit,
        otherwise read of context bank c[0]
@@ -162,7 +201,7 @@ only after its creation write has reached the SRAM.
 The smallest size at which requests collide is used: two contexts in bank 0
 and one in bank 1, at most three fragments outstanding over all requests,
 three status values (GOOD and two different errors), a write queue of two
-entries per bank, a response queue of two entries and a sink that can
+entries per bank, a response queue of three entries and a sink that can
 stall.
 
 Admission rule
@@ -173,17 +212,23 @@ formed from the registers at the start of the cycle:
 
 * W(b), the number of distinct contexts of bank b that are held in S2, S3,
   S4 or S5 and have no entry in the write queue of bank b;
-* R, the number of distinct contexts held in S2, S3, S4 or S5.
+* R, the number of distinct contexts held in S2, S3, S4 or S5;
+* D(b), one if the head of bank b drains in this cycle and none of S2, S3
+  and S4 holds the head's context, and zero otherwise.
 
+The head drains when the queue is not empty, S3 does not read bank b and
+S5 does not hold the head's context, all of which is known from registers.
 The completion moves from S2 to S3 only if the occupancy of the bank's
-write queue plus W(b) is at most the queue depth, and the occupancy of the
-response queue plus R is at most the response queue depth. Otherwise it
-stays in S2, and S0 to S2 and the skid buffer hold. A third condition
-serves the creation writes and is described below. Contexts are counted,
-not completions, because writes for one context coalesce into one queue
-entry and one request sends one response. A context that already has a
-queue entry needs no new slot, since that entry either stays and takes the
-write or drains and frees its own slot.
+write queue plus W(b) is at most the queue depth plus D(b), and the
+occupancy of the response queue plus R is at most the response queue depth
+(three). Otherwise it stays in S2, and S0 to S2 and the skid buffer hold. A
+third condition serves the creation writes and is described below.
+Contexts are counted, not completions, because writes for one context
+coalesce into one queue entry and one request sends one response. A
+context that already has a queue entry needs no new slot, since that entry
+either stays and takes the write or drains and frees its own slot. The
+slot of a draining head is therefore room only when no stage before S5
+holds its context, because that context would then have to append again.
 
 The rule never holds a completion whose predecessor in S3 is for the same
 context, so completions of one request enter back to back and retire one a
@@ -223,24 +268,18 @@ completion in S2 held for two cycles by a full response queue, admitted in
 the third, followed directly by a second completion of its request, which
 passes the urgent hold. Both then take S3 to S5, the write-back takes the
 queue slot, and the drain waits one more cycle because S5 holds the head's
-context as that request finishes. At a depth of two the three contexts of
-the model never refuse a creation more than twice, so the urgent term is
-exercised at depth one only.
+context as that request finishes. At a depth of two a creation is refused
+at most twice with two contexts in bank 0, and at most five times with
+three (a bound of four fails), so the urgent term is exercised at depth one
+and in the run with three contexts in bank 0.
 
 The bound holds at the model's size only. A completion directly behind one
 of its own request passes the urgent hold, so every further completion of
 that request arriving back to back lengthens the wait by one cycle. With
 four fragments in flight and a depth of one the model refuses a creation
-for more than 8 cycles. At the RTL's depth of two the same was expected
-when the bank's queue is full with the streaming request's context at the
-head and another context's write-back behind it. Worked through the
-admission rule, that state does not last: the other context must pass S3
-again to stay queued behind the head, which puts the streaming context in
-S3 as a capture and lets the head drain two cycles later. A random search
-of the stated rules over three contexts in one bank found no creation wait
-above seven cycles. The depth-two case is not model-checked, so no constant
-bound is claimed here, and the merger testbench holds every creation to 24
-cycles as a measured limit.
+for more than 8 cycles. At a depth of two only three fragments in flight
+are checked, so no constant bound is claimed for the RTL, and the merger
+testbench holds every creation to 24 cycles as a measured limit.
 
 Rules fixed by the model
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,6 +300,9 @@ The following rules are part of the pipeline and the RTL must keep them.
   including the cycle in which that request finishes and writes nothing.
   This only delays a drain, and it adds one cycle to the creation wait
   bound.
+* A head that drains in the cycle of an admission is counted as room only
+  when none of S2, S3 and S4 holds its context. Without that condition the
+  model at a queue depth of one overfills the write queue.
 * S5 never stalls. Responses leave through a response queue whose space is
   reserved at admission, because a stall in S5 would move the two
   forwarding windows.
@@ -303,25 +345,28 @@ Checks of the merger model
 Left out of the merger model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The arrival stage, S0 and S1 are not modelled. S0 only drops completions,
+The arrival stage, S0 and S1 are not modelled. They only check completions,
 and S1 has a fixed latency because the merger's CID read has priority over
 the CID write queue, so completions are placed directly in S2 with their
-context index. The allocated bit that S0 checks reflects the free list two
-cycles earlier, and S0 compares the index with S1 and the three most recent
-frees to drop duplicates; that window is covered by the merger testbench
-only.
-The cycle in which a CID is freed is therefore not checked by either model.
-The CID is returned to the free list when S2 registers its entry, not in
-S0. An admission hold also holds S0 and S1, and a CID freed in S0 could be
-reallocated and its entry rewritten by a split engine before the held
-completion's CID read is used. The status mapping, chunk release, response
-contents and the split engines' own scheduling are outside the model. One
-creation is offered at a time, so the arbitration between engines is not
-checked. With two contexts in bank 0 the write-queue term of the admission
-rule cannot bind at depth 2, because coalescing leaves at most one entry
-per live context. The model is therefore also run with a queue depth of
-one, where it binds. A run with three contexts in bank 0 at depth 2 did not
-finish within 10 minutes and is not part of the targets.
+context index. A completion that fails a check leaves S2 without entering
+S3, which the model sees as cycles without an arrival. The allocation
+answer that S0 uses reflects the free list two cycles earlier, so S0 also
+compares the CID with S1 and the index with the three most recent frees,
+and that window is covered by the merger testbench only. The cycle in which
+a CID is freed is therefore not checked by either model. The CID is
+returned to the free list when a matching completion's entry is registered
+in S2, not in S0. An admission hold also holds S0 and S1, and a CID freed
+in S0 could be reallocated and its entry rewritten by a split engine before
+the held completion's CID read is used. The status mapping, chunk release,
+response contents and the split engines' own scheduling are outside the
+model. One creation is offered at a time, so the arbitration between
+engines is not checked. With two contexts in bank 0 the write-queue term of
+the admission rule cannot bind at depth 2, because coalescing leaves at
+most one entry per live context. The model is therefore also run with a
+queue depth of one, and at depth 2 with three contexts in bank 0, where the
+term binds. In the second of these runs the model also passes with the
+stage condition of D(b) left out, so that condition is shown to be needed
+only at depth one.
 
 The following details of the RTL are left to the unit and top-level
 testbenches:
@@ -353,27 +398,32 @@ verifier threads.
      - Time
      - Result
    * - ``cid_lifecycle``
-     - 2 indices, 2 tags, FIFO 2, 3 requests, 1 reset
-     - 81,295
-     - 258,380
-     - 1 s
+     - 2 indices, 3 tags, FIFO 2, 3 requests, 1 reset, 1 tag change
+     - 1,083,346
+     - 4,286,156
+     - 23 s
      - no error
    * - ``merger_pipeline``
-     - 2 + 1 contexts, 3 fragments, queues 2, responses 2
-     - 401,700
-     - 1,182,255
-     - 11 s
+     - 2 + 1 contexts, 3 fragments, write queues 2, responses 3
+     - 672,139
+     - 1,943,736
+     - 20 s
      - no error
    * - ``merger_pipeline_depth1``
      - as above with write queues of 1
-     - 325,962
-     - 948,485
-     - 9 s
+     - 498,369
+     - 1,443,720
+     - 14 s
+     - no error
+   * - ``merger_pipeline_bank3``
+     - 3 + 1 contexts, otherwise as ``merger_pipeline``
+     - 2,734,658
+     - 8,130,616
+     - 104 s
      - no error
 
-Holding the drain while S5 finishes the head's context reduced the
-reachable states of the depth-two model from 1,827,612 to 401,700. The
-same model without that hold reaches 1,828,236 states and also passes.
+Times are wall-clock times of one run. The ``faults`` target takes about
+one minute for all 17 variants.
 
 Fault runs
 ----------
@@ -394,13 +444,25 @@ times out or crashes fails the target.
      - credit invariant
    * - ``cid_lifecycle_fault2``
      - merger ignores the CID tag
-     - lookup assertion (stale completion hits a reallocated index)
+     - lookup assertion (a stale completion hits a reallocated index whose
+       entry is written but not issued)
    * - ``cid_lifecycle_fault3``
      - reset released with a credit pulse in flight
      - credit invariant
    * - ``cid_lifecycle_fault4``
      - completion engine discards until the first new credit
      - deadlock
+   * - ``cid_lifecycle_fault5``
+     - merger compares CID bits 15:10 with the live ``CID_TAG``
+     - deadlock (completions of commands issued before a tag change are
+       dropped and their CIDs are never freed)
+   * - ``cid_lifecycle_fault6``
+     - an index whose entry write is pending counts as allocated
+     - lookup assertion (a stale completion matches the previous owner's
+       entry after a reset)
+   * - ``cid_lifecycle_fault7``
+     - firmware may write a tag of a command outstanding at the reset
+     - issue assertion (the SSD receives a CID that it still holds)
    * - ``merger_pipeline_fault1``
      - no forwarding from the S5 result of two cycles before
      - S5 assertion
@@ -425,12 +487,19 @@ times out or crashes fails the target.
    * - ``merger_pipeline_depth1_fault8``
      - the urgent hold also applies behind a completion of the same request
      - back-to-back invariant
+   * - ``merger_pipeline_depth1_fault9``
+     - a draining head counts as room even when S2, S3 or S4 holds its
+       context
+     - write-queue invariant
+   * - ``merger_pipeline_bank3_fault2``
+     - admission ignores the write queue, three contexts in bank 0
+     - write-queue invariant
 
 Testbench cases from counterexamples
 ------------------------------------
 
-Each counterexample met while the models were written is kept as a
-directed case of the top-level testbench. Times are in core clock cycles.
+The counterexamples met while the models were first written are kept as
+directed cases of the top-level testbench. Times are in core clock cycles.
 
 .. list-table:: Directed cases
    :header-rows: 1
@@ -489,3 +558,27 @@ directed case of the top-level testbench. Times are in core clock cycles.
      - The creation write waits in the split engine, the queue never
        overflows, and the second request's submissions are released only
        after its creation write reaches the SRAM.
+
+The counterexamples of the tag of issue have no directed case in the
+top-level testbench yet. They are listed below. Fault 7 breaks a rule for
+firmware, and fault 9 fails only at a queue depth of one, which the RTL
+does not build, so neither gives a case.
+
+.. list-table:: Cases without a directed test
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected outcome
+   * - tag change with commands outstanding
+     - Issue requests under one ``CID_TAG`` and hold their completions,
+       clear ENABLE, write a new ``CID_TAG``, set ENABLE, issue more
+       requests, then release every completion in any order.
+     - Every request is answered with its own status, ``DROPPED`` stays
+       0, and ``STATUS`` reports idle at the end.
+   * - stale completion on an index with a pending entry write
+     - Issue a request on CID index i, assert core reset, set enable with
+       a new tag, and return the old completion while a new request holds
+       index i and its CID entry write has not yet reached the CID store.
+     - The old completion is dropped and counted and frees nothing, and
+       the new request completes with its own status.

@@ -5,15 +5,18 @@ CFLAGS := -O2 -mcx16
 THREADS := 2
 LIMIT := 300
 
-MODELS := cid_lifecycle merger_pipeline merger_pipeline_depth1
+MODELS := cid_lifecycle merger_pipeline merger_pipeline_depth1 merger_pipeline_bank3
 
-CID_FAULTS := 1 2 3 4
-# faults 2, 7 and 8 need a write queue that can refuse a creation, so they run at depth 1
+CID_FAULTS := 1 2 3 4 5 6 7
+# faults 2, 7, 8 and 9 need the write-queue term to bind and creations to wait, which at the base size happens only at depth 1
 MERGER_FAULTS := 1 3 4 5 6
-DEPTH1_FAULTS := 2 7 8
+DEPTH1_FAULTS := 2 7 8 9
+# fault 2 shows that the write-queue term binds at depth 2 with three contexts in bank 0
+BANK3_FAULTS := 2
 FAULT_RUNS := $(CID_FAULTS:%=cid_lifecycle_fault%) \
               $(MERGER_FAULTS:%=merger_pipeline_fault%) \
-              $(DEPTH1_FAULTS:%=merger_pipeline_depth1_fault%)
+              $(DEPTH1_FAULTS:%=merger_pipeline_depth1_fault%) \
+              $(BANK3_FAULTS:%=merger_pipeline_bank3_fault%)
 
 .PHONY: all faults clean $(MODELS) $(FAULT_RUNS)
 .SECONDARY:
@@ -38,6 +41,15 @@ $(BUILD)/merger_pipeline_depth1.m: merger_pipeline.m
 	grep -q '^  DEPTH: 1;$$' $@
 
 $(BUILD)/merger_pipeline_depth1_fault%.m: $(BUILD)/merger_pipeline_depth1.m
+	sed 's/^  FAULT: 0;$$/  FAULT: $*;/' $< > $@
+	grep -q '^  FAULT: $*;$$' $@
+
+$(BUILD)/merger_pipeline_bank3.m: merger_pipeline.m
+	mkdir -p $(BUILD)
+	sed 's/^  CONTEXTS: 3;$$/  CONTEXTS: 4;/' $< > $@
+	grep -q '^  CONTEXTS: 4;$$' $@
+
+$(BUILD)/merger_pipeline_bank3_fault%.m: $(BUILD)/merger_pipeline_bank3.m
 	sed 's/^  FAULT: 0;$$/  FAULT: $*;/' $< > $@
 	grep -q '^  FAULT: $*;$$' $@
 

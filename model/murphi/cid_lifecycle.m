@@ -3,18 +3,19 @@
 
 const
   INDICES: 2;
-  TAGS: 2;
+  TAGS: 3;
   DEPTH: 2;
   COMMANDS: 3;
   RESETS: 1;
-  HELD: TAGS * INDICES;
+  CHANGES: 1;
+  HELD: (RESETS + 1) * INDICES;
 
   -- fault switch for the self-test of the model, 0 in the checked design
   FAULT: 0;
 
 type
   index_t: 0..INDICES-1;
-  tag_t: 0..TAGS-1;
+  tag_t: scalarset(TAGS);
   command_t: 0..COMMANDS-1;
   credit_t: 0..DEPTH;
   held_count_t: 0..HELD;
@@ -27,7 +28,8 @@ type
     epoch: boolean;
   end;
 
-  cid_state_t: enum { FREE, WRITTEN, ISSUED };
+  -- PENDING is allocated with the entry write still to come
+  cid_state_t: enum { FREE, PENDING, WRITTEN, ISSUED };
 
   cid_entry_t: record
     state: cid_state_t;
@@ -45,12 +47,16 @@ var
   core_reset: boolean;
   enable: boolean;
   tag: tag_t;
+  granted: boolean;
   epoch: boolean;
   resets_left: 0..RESETS;
   cid: array[index_t] of cid_entry_t;
   fifo: array[0..DEPTH-1] of completion_t;
   fifo_count: 0..DEPTH;
   grant_left: credit_t;
+
+  -- CID store word, kept through free and reset
+  entry_tag: array[index_t] of tag_t;
 
   -- host requests inside the block
   active: array[command_t] of boolean;
@@ -68,6 +74,10 @@ var
   ce_queue: array[0..HELD-1] of completion_t;
   ce_count: held_count_t;
   ce_discard: boolean;
+
+  -- firmware
+  changes_left: 0..CHANGES;
+  outstanding_at_reset: array[tag_t] of boolean;
 
 procedure free_cid(i: index_t);
 begin
@@ -106,12 +116,14 @@ startstate "power-on reset released"
 begin
   core_reset := false;
   enable := false;
-  tag := 0;
+  undefine tag;
+  granted := false;
   epoch := false;
   resets_left := RESETS;
   for i: index_t do
     free_cid(i);
   end;
+  undefine entry_tag;
   undefine fifo;
   fifo_count := 0;
   grant_left := 0;
@@ -132,30 +144,47 @@ begin
   undefine ce_queue;
   ce_count := 0;
   ce_discard := false;
+  changes_left := CHANGES;
+  for t: tag_t do
+    outstanding_at_reset[t] := false;
+  end;
 end;
 
 -- split engine
 
 ruleset c: command_t; i: index_t do
-  rule "split allocates a CID and writes its entry"
+  rule "request accepted and a CID allocated"
     enable & !active[c] & cid[i].state = FREE
   ==>
   begin
-    cid[i].state := WRITTEN;
+    cid[i].state := PENDING;
     cid[i].owner := c;
     active[c] := true;
   end;
 end;
 
+-- the engines go on after ENABLE is cleared, so an entry can take a new tag
+
 ruleset i: index_t do
-  rule "split issues the submission"
-    enable & cid[i].state = WRITTEN
+  rule "split writes the CID entry with the live tag"
+    cid[i].state = PENDING
   ==>
   begin
-    assert !ssd[tag][i].valid "SSD receives a CID that it already holds";
-    ssd[tag][i].valid := true;
-    ssd[tag][i].command := cid[i].owner;
-    ssd[tag][i].epoch := epoch;
+    entry_tag[i] := tag;
+    cid[i].state := WRITTEN;
+  end;
+
+  rule "split issues the submission"
+    cid[i].state = WRITTEN
+  ==>
+  var
+    t: tag_t;
+  begin
+    t := entry_tag[i];
+    assert !ssd[t][i].valid "SSD receives a CID that it already holds";
+    ssd[t][i].valid := true;
+    ssd[t][i].command := cid[i].owner;
+    ssd[t][i].epoch := epoch;
     cid[i].state := ISSUED;
   end;
 end;
@@ -225,7 +254,7 @@ begin
 end;
 
 rule "block grants a credit"
-  enable & grant_left > 0
+  grant_left > 0
 ==>
 begin
   assert credit_link < DEPTH "credit wire holds more than FIFO depth";
@@ -234,6 +263,29 @@ begin
 end;
 
 -- cq_in drain and merger lookup
+
+-- an index held by an engine still has its previous owner's entry
+function allocated(i: index_t): boolean;
+begin
+  if FAULT = 6 then
+    return cid[i].state != FREE;
+  end;
+  return cid[i].state = WRITTEN | cid[i].state = ISSUED;
+end;
+
+function matches(head: completion_t): boolean;
+begin
+  if !allocated(head.index) then
+    return false;
+  elsif FAULT = 2 then
+    return true;
+  elsif FAULT = 5 then
+    return !isundefined(tag) & head.tag = tag;
+  elsif isundefined(entry_tag[head.index]) then
+    return false;
+  end;
+  return head.tag = entry_tag[head.index];
+end;
 
 rule "merger takes a completion"
   !core_reset & fifo_count > 0
@@ -247,7 +299,7 @@ begin
   assert credit_link < DEPTH "credit wire holds more than FIFO depth";
   credit_link := credit_link + 1;
 
-  if cid[head.index].state != FREE & (head.tag = tag | FAULT = 2) then
+  if matches(head) then
     assert cid[head.index].state = ISSUED "completion for a CID not yet issued";
     owner := cid[head.index].owner;
     assert head.command = owner "completion retires another command";
@@ -266,13 +318,24 @@ begin
   resets_left := resets_left - 1;
   core_reset := true;
   enable := false;
+  granted := false;
   epoch := !epoch;
+
+  -- CID_TAG resets to 0, which a scalarset cannot hold, and only fault 5
+  -- reads it before firmware writes it
+  undefine tag;
+
   for i: index_t do
     free_cid(i);
   end;
   undefine fifo;
   fifo_count := 0;
   grant_left := 0;
+
+  -- firmware notes the tags of the commands still at the SSD
+  for t: tag_t do
+    outstanding_at_reset[t] := exists i: index_t do ssd[t][i].valid end;
+  end;
 
   -- firmware fails the block's requests back to the driver
   for c: command_t do
@@ -300,13 +363,28 @@ begin
   end;
 end;
 
-rule "firmware changes the tag and sets enable"
-  !core_reset & !enable
+-- the credits are granted once after each reset, not at every enable
+
+ruleset t: tag_t do
+  rule "firmware writes the tag and sets enable"
+    !core_reset & !enable & (!outstanding_at_reset[t] | FAULT = 7)
+  ==>
+  begin
+    tag := t;
+    enable := true;
+    if !granted then
+      grant_left := DEPTH;
+      granted := true;
+    end;
+  end;
+end;
+
+rule "firmware clears enable"
+  enable & changes_left > 0
 ==>
 begin
-  tag := (tag + 1) % TAGS;
-  enable := true;
-  grant_left := DEPTH;
+  enable := false;
+  changes_left := changes_left - 1;
 end;
 
 -- checks
@@ -314,7 +392,7 @@ end;
 invariant "credits match free FIFO entries"
   core_reset
   | ce_credits + credit_link + cq_link_count + fifo_count + grant_left
-    = (enable ? DEPTH : 0);
+    = (granted ? DEPTH : 0);
 
 invariant "a CID has one owner and a request holds one CID"
   forall i: index_t do

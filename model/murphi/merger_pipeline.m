@@ -5,7 +5,7 @@ const
   -- the last context sits in bank 1, all others in bank 0
   CONTEXTS: 3;
   DEPTH: 2;
-  RESPONSE_DEPTH: 2;
+  RESPONSE_DEPTH: 3;
   IN_FLIGHT: 3;
 
   -- refused cycles before a waiting creation holds S2, and the checked bound
@@ -163,12 +163,28 @@ begin
     & (!same(s3, s2.context) | FAULT = 8);
 end;
 
+-- a head that drains in this cycle is room, unless S2, S3 or S4 holds its context,
+-- which would then have to append again
+function drains(b: bank_t): boolean;
+begin
+  return queue_count[b] > 0
+    & !(s3.valid & bank(s3.context) = b & !queued(s3.context))
+    & !(s5.valid & bank(s5.context) = b & find(b, s5.context) = 0)
+    & (FAULT = 9
+       | (!(s2.valid & bank(s2.context) = b & find(b, s2.context) = 0)
+          & !(s3.valid & bank(s3.context) = b & find(b, s3.context) = 0)
+          & !(s4.valid & bank(s4.context) = b & find(b, s4.context) = 0)));
+end;
+
 function admit(): boolean;
+var
+  b: bank_t;
 begin
   if !s2.valid then
     return false;
   end;
-  return (queue_count[bank(s2.context)] + writers(bank(s2.context), true) <= DEPTH | FAULT = 2)
+  b := bank(s2.context);
+  return (queue_count[b] + writers(b, true) <= DEPTH + (drains(b) ? 1 : 0) | FAULT = 2)
     & (response_count + responders(true) <= RESPONSE_DEPTH | FAULT = 5)
     & !held_for_creation();
 end;
