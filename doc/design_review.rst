@@ -178,9 +178,9 @@ The changes C1 to C4 were read against the requirements and the specification by
      - Fixed by C5, and the specification now describes the chained walk.
      - testbench run cuts
    * - V2
-     - Protocol models states that at a queue depth of two a creation can wait as long as one request's completion stream lasts, while the merger testbench holds every creation to 24 cycles. Working the rules through shows that the head context cannot stay undrained that long, and a random search of the stated rules over three contexts in one bank found no wait above seven cycles.
+     - Protocol models states that at a queue depth of two a creation can wait as long as one request's completion stream lasts, while the merger testbench holds every creation to 24 cycles. Working the rules through shows that the head context cannot stay undrained that long.
      - minor
-     - Open. The depth-two case is not model-checked, and the bound is stated from measurement, not derived.
+     - Open. The model of the merger pipeline checks three contexts in one bank at depth two (a creation refused at most five times), but no constant wait bound at depth two, which stays stated from measurement.
      - merger unit testbench (24-cycle bound), testbench run workload (worst wait 6 cycles)
    * - V3
      - The floorplan script places the descriptor store and the submission FIFO flush against the east edge, so 140 of the 142 ``dsr_`` pins and 295 of the 514 ``sq_`` pins fall back to M6 beside the macros, and the 512-bit bus crosses the FIFO macros on M6, where the specification shows a channel between the FIFO and the pins.

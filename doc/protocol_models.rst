@@ -559,26 +559,10 @@ directed cases of the top-level testbench. Times are in core clock cycles.
        overflows, and the second request's submissions are released only
        after its creation write reaches the SRAM.
 
-The counterexamples of the tag of issue have no directed case in the
-top-level testbench yet. They are listed below. Fault 7 breaks a rule for
+The tag change with commands outstanding (fault 5) has its directed case
+in the testbench run cid_tag. A stale completion on an index whose new
+entry write is still pending (fault 6) has none: it needs a core reset, a
+new request on the same index and the old completion within the few
+cycles before that entry reaches the CID store. Fault 7 breaks a rule for
 firmware, and fault 9 fails only at a queue depth of one, which the RTL
 does not build, so neither gives a case.
-
-.. list-table:: Cases without a directed test
-   :header-rows: 1
-
-   * - Case
-     - Stimulus
-     - Expected outcome
-   * - tag change with commands outstanding
-     - Issue requests under one ``CID_TAG`` and hold their completions,
-       clear ENABLE, write a new ``CID_TAG``, set ENABLE, issue more
-       requests, then release every completion in any order.
-     - Every request is answered with its own status, ``DROPPED`` stays
-       0, and ``STATUS`` reports idle at the end.
-   * - stale completion on an index with a pending entry write
-     - Issue a request on CID index i, assert core reset, set enable with
-       a new tag, and return the old completion while a new request holds
-       index i and its CID entry write has not yet reached the CID store.
-     - The old completion is dropped and counted and frees nothing, and
-       the new request completes with its own status.
