@@ -522,6 +522,22 @@ def run_cuts(script):
     script.emit(OP_MEASURE, 1)
     script.emit(OP_WAIT_RESPONSES, first + stop)
     script.emit(OP_MEASURE, 0 | 5000 << 32)
+    script.wait_idle()
+
+    # engine-bound stream: four inline fragments a request, issued by the scan. With each request's
+    # completions back to back every other unit allows one fragment a cycle, so the two engines bind at
+    # one entry in three cycles each. About 95 requests then wait in the block, and the stream runs on
+    # well past the window.
+    script.knobs(latency=40)
+    total, start, stop = 1000, 150, 850
+    first = script.responses
+    for number in range(total):
+        opcode = model.READ10 if number % 2 == 0 else model.WRITE10
+        read_write(script, 0, opcode, 64, [8192, 24576], align=16, ranks=[0, 1, 2, 3])
+    script.emit(OP_WAIT_RESPONSES, first + start)
+    script.emit(OP_MEASURE, 1 | 1 << 9)
+    script.emit(OP_WAIT_RESPONSES, first + stop)
+    script.emit(OP_MEASURE, 1 << 9 | 1500 << 32)
 
 
 def run_errors(script):

@@ -1263,7 +1263,9 @@ module sntl_tb;
 
   task automatic measure(input logic [511:0] word);
     string prefix;
-    prefix = word[8] ? "" : "cuts_";
+    bit sustained;
+    prefix = word[8] ? "" : word[9] ? "engines_" : "cuts_";
+    sustained = word[8] || word[9];
     if (word[0]) begin
       measure_cycle = cycle;
       measure_responses = response_events;
@@ -1300,22 +1302,30 @@ module sntl_tb;
       $display("FIGURE %scycles_per_fragment %0.3f", prefix, real'(cycle - measure_cycle) / fragments);
       if (word[8]) begin
         $display("FIGURE window_end_ns %0.1f", $realtime);
+      end
 
-        // a window that outlasts the request stream measures the drain, and one that opens while the block
-        // still fills measures the fill, so neither gives the sustained rate
-        if (send_queue.size() == 0) begin
-          fail("the request stream ran out before the end of the measurement window");
-        end
-        if (request_starts - response_events - measure_held > longint'(requests) / 200) begin
-          fail($sformatf("the block took in %0d more requests than it answered in the window, so it was still filling",
-                         request_starts - response_events - measure_held));
-        end
+      // a window that outlasts the request stream measures the drain, and one that opens while the block
+      // still fills measures the fill, so neither gives the sustained rate
+      if (sustained && send_queue.size() == 0) begin
+        fail("the request stream ran out before the end of the measurement window");
+      end
+      if (sustained && request_starts - response_events - measure_held > longint'(requests) / 200) begin
+        fail($sformatf("the block took in %0d more requests than it answered in the window, so it was still filling",
+                       request_starts - response_events - measure_held));
+      end
 
-        // the phase of the window moves both figures by one request or entry at most, so a run fails only past that
+      // the phase of the window moves both figures by one request or entry at most, so a run fails only past that
+      if (word[8]) begin
         if (real'(cycle - measure_cycle) / requests > GOAL_CYCLES_PER_REQUEST * RATE_ALLOWANCE ||
             real'(cycle - measure_cycle) / fragments > GOAL_CYCLES_PER_FRAGMENT * RATE_ALLOWANCE) begin
           fail($sformatf("workload below its sustained rate of one request in %0.1f cycles and one fragment in %0.1f",
                          GOAL_CYCLES_PER_REQUEST, GOAL_CYCLES_PER_FRAGMENT));
+        end
+      end else if (word[9]) begin
+        // the engines run some 4% inside their bound, so it takes no allowance for the phase
+        $display("FIGURE engines_bound_cycles_per_fragment %0.3f", real'(word[63:32]) / 1000.0);
+        if (real'(cycle - measure_cycle) / fragments > real'(word[63:32]) / 1000.0) begin
+          fail("engine-bound stream slower than two engines at one entry in three cycles each");
         end
       end else begin
         $display("FIGURE cuts_bound_cycles_per_request %0.3f", real'(word[63:32]) / 1000.0);
