@@ -68,3 +68,7 @@ slew_step_signoff,e57c680,final layout (sign-off timing checks; flow of 341184b)
 d1f8b67_signoff,e57c680,final layout (whole sign-off run; flow of d1f8b67),-19.8,-372,1.0,,0,32270,make_signoff_d1f8b67.rst
 port_skew_swapped,e57c680,route after repair and swap stage with port skew step (own STA; flow of a86821d),-5.5,-19,0.4,,0,,swap_port_skew.rst
 port_skew_signoff,e57c680,final layout (sign-off timing checks; flow of a86821d),-4.9,-15,-0.4,,0,32270,swap_port_skew.rst
+e57c680_placed_rebuilt,e57c680,placed (flow of 83341ab; rebuilt from synthesis),-51.4,-741,9.9,,,,rtl_mend_95189c3.rst
+e57c680_grt_rebuilt,e57c680,global route with repair (flow of 83341ab; rebuilt from synthesis),-31.3,-1502,2.9,0,,,rtl_mend_95189c3.rst
+rtl_mend_placed,95189c3,placed (flow of cc9b7b6),-125.7,-101460,9.3,,,,rtl_mend_95189c3.rst
+rtl_mend_grt,95189c3,global route with repair (flow of cc9b7b6),-84.2,-10013,-18.4,0,,,rtl_mend_95189c3.rst

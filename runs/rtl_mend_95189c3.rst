@@ -1,0 +1,91 @@
+RTL mend after freeze: tag of issue, merger admission, ring reads met by a core reset
+=====================================================================================
+
+Three defects were seen at the ports of the frozen RTL (e57c680), at every engine count. The mend is one change of
+the RTL, 95189c3, laid out by a new run of the flow from synthesis. This record gives the tests that found them,
+the figures before and after, and how far the new layout got.
+
+Defects and mends
+-----------------
+
+**Completions dropped after a CID_TAG change.** The merger compared CID bits 15:10 of each completion with the live
+``CID_TAG`` register, and the CID entry kept only the context index, so a tag change with commands outstanding
+dropped all of their completions and left their contexts, chunks and CIDs allocated. The CID entry now holds the
+tag with which the split engine built the CID (bits 14:9 of the 32-bit word), and S1 compares it with the
+completion's. An index that an engine holds, or that is queued for its entry write, counts as unallocated in S0,
+since its entry is still the previous owner's. A completion that fails either check goes on to S2, is counted there
+and frees nothing.
+
+**Merger rate across requests.** The S2 admission counted every distinct context in S2 to S5 against a two-entry
+response queue, so completions of different requests entered S3 at most one in two cycles, and fewer while a response
+waited. The response queue now has three entries, and a write-queue head that drains in the same cycle counts as room
+unless S2, S3 or S4 holds its context. The CID free list's refill then still claimed an empty word in 2,441 of 6,434
+claims, because the summary shows a claim two cycles late; the pools without rotation (contexts and CIDs) now skip
+the groups of the two claims in flight (39 empty claims in 4,035 after).
+
+**A ring read met by a core reset answered OK with data 0.** The core reset cleared ``access_read_data`` and
+``access_error`` at the edge that cleared the acknowledge, and the ring node, having caught the acknowledge but not
+yet ``core_in_reset``, answered with the cleared values. The two registers are now left out of the core reset and
+change only when an access is acknowledged, which also keeps the qualified crossing of the sign-off configuration true.
+
+The protocol models were brought to the same rules (``make model``, all runs pass, 17 of 17 faults detected).
+
+Tests
+-----
+
+New runs of the testbench, written from the specification: ``cid_tag`` (ten requests under tag 5 with their
+completions held, ENABLE cleared, tag 9 written, completions released with their tag of issue), table reads with a
+data check in ``reset_both`` (a core reset placed 2 to 10 ns after the node takes each of 81 reads), and the workload
+with each completion a uniformly random 60 to 200 cycles after its entry, 8,000 requests, measured from the 1,000th to
+the 7,400th response on the requests taken in and the entries issued. ``signoff run --only lock,design,bench``:
+
+===============================  ==============================  ==============================
+check                            RTL e57c680 (before)            RTL 95189c3 (after)
+===============================  ==============================  ==============================
+workload, cycles a request       4.807 (fails)                   4.000
+workload, cycles a fragment      2.403 (fails)                   2.000
+req_ready low in the window      5,180 of 30,852 cycles          0 of 25,619 cycles
+cid_tag                          no response, DROPPED 25         pass
+reset_both table reads           OK with data 0 from 6.2 ns      ERROR or the stored word
+bench runs                       9 of 12 pass                    12 of 12 pass
+coverage, lines / branches       99.877% / 99.447% (old bench)   99.959% / 99.562%
+mutants                          26 of 30 (old bench)            26 of 30, see below
+synthesis, cells                 179,286 (22,088.9 um2)          180,208 (22,189.5 um2)
+===============================  ==============================  ==============================
+
+``signoff run --only gatesim`` on the new RTL's synthesized netlist passed all 12 runs from all four starts (284 s
+at two jobs); the check failed on the final netlist, which did not exist yet.
+
+The old workload run (completions 24 plus or minus 6 cycles after the list fetch) read 3.998 and 1.999 on the old RTL
+and 4.004 and 2.002 on the new. With the new RTL and the workload runs alone, an inverted ``walk_hold`` in split engine 0
+survived (25 of 30): the old workload's rate check had caught it only because the block then had no rate to spare
+(4.036), and both workloads now read about 4.002 with it. The cuts run therefore ends with a stream at which the split
+engines bind (four inline fragments a request, completions of a request back to back), held to two engines at one
+entry in three cycles each, 1.5 cycles a fragment: the design reads 1.431 (1.422 to 1.440 over seeds 1 to 12), the
+mutant 1.510 (1.509 to 1.517), so the margin is thin, and longer requests of this kind miss the bound on the design
+too (1.515 at seven fragments), which is why the stream keeps to four.
+
+Layout
+------
+
+The flow of cc9b7b6 (unchanged since) from synthesis on this machine, eight threads to global route. The same flow on the RTL before the
+mend (83341ab, six threads) is the reference. Both have their worst setup paths at the ports, where the slack depends
+on the clock tree's insertion at the port registers rather than on the logic that changed.
+
+===========================================  ==========================  ==========================
+stage                                        RTL e57c680                 RTL 95189c3
+===========================================  ==========================  ==========================
+placed, setup WNS / TNS                      -51.4 ps / -0.74 ns         -125.7 ps / -101.5 ns
+placed, worst endpoints                      ``scan_out[12]``,           ``rsp_ready`` to the ring
+                                             ``dsr_address`` to the      counters, ``dsr_address``
+                                             store's write queues        to the store's write queues
+global route, setup WNS / TNS                -31.3 ps / -1.50 ns         -84.2 ps / -10.0 ns
+global route, hold                           +2.9 ps                     -18.4 ps (``cq_data`` inputs)
+global route, overflow                       0                           0
+clock arrival, port reference / ``sq_out``   532.1 / 379.8 ps            599.9 / 415.2 ps
+===========================================  ==========================  ==========================
+
+At global route the worst path of the new layout runs from ``sq_ready`` into the ``sq_out`` data registers, as on
+every layout before it, now with their clock 185 ps ahead of the port budget's reference (152 ps on the old RTL's
+layout of this machine), and the hold misses are input paths from ``cq_data`` into the completion FIFO's write
+register, which the global route stage's repair left at its margin (RSZ-0064).

@@ -4,11 +4,13 @@
 
 ![final layout of runs/repair_sources_and_swaps.rst, runs/make_signoff_late_clock.rst and runs/make_signoff_d1f8b67.rst, whose swap stages change only cell flavours](runs/sntl_final_5fd31c2.png)
 
-The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with two changes since, each for a reason from the reports: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, and e57c680 lets `sq_ready` reach the `sq_out` output register through its flops' load select instead of its clock gate's enable and writes the request FIFO's reserved field as zero, as the specification defines it. The core is fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, a global route stage that repairs slew, hold and setup on its own parasitics, the detailed route, a repair stage on the routed database, a second route of the whole block, threshold-voltage swaps for the setup, hold and slew misses left and a later clock for the early `sq_out` registers and for the port registers clocked too early (which need no route, since the kit's flavours of a cell share one abstract), fill and GDS; `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`).
+The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with three changes since: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, e57c680 lets `sq_ready` reach the `sq_out` output register through its flops' load select instead of its clock gate's enable and writes the request FIFO's reserved field as zero, as the specification defines it, and 95189c3 mends three defects seen at the ports (runs/rtl_mend_95189c3.rst): completions are matched against the CID tag that their command was issued with, so a CID_TAG change no longer loses them; the merger admits completions of different requests one a cycle (a three-entry response queue and drain room in the admission test) and the CID and context free lists no longer claim empty words, so out-of-order completions no longer slow the block; and a ring access met by a core reset is answered as performed or with ERROR, never with cleared data. The core is fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, a global route stage that repairs slew, hold and setup on its own parasitics, the detailed route, a repair stage on the routed database, a second route of the whole block, threshold-voltage swaps for the setup, hold and slew misses left and a later clock for the early `sq_out` registers and for the port registers clocked too early (which need no route, since the kit's flavours of a cell share one abstract), fill and GDS; `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`).
+
+The RTL of the current commit (95189c3) has no judged layout yet: its run of the flow from synthesis reached global route (setup -84.2 ps at SS, hold -18.4 ps, no overflow; runs/rtl_mend_95189c3.rst) and was taken on into the detailed route. The figures of the layout rows below are therefore of RTL e57c680, before the mend, and the function rows of the current commit.
 
 The latest whole judgement is the `make signoff` of d1f8b67 on the final layout of RTL e57c680 (runs/make_signoff_d1f8b67.rst): `signoff run signoff/sntl.toml` in full, both modes at all three corners, **SIGNOFF OPEN**. 24 checks pass, among them lock, drc, lvs, routing, ir, power (127.86 mW at TT), gatesim, rtl, equiv, bench, coverage, mutants, sdc, constrained and exceptions. Four are open on the pending list: size (166,260 cells against at most 150,000), slack (setup -19.8 ps at SS in func on 34 endpoints, all from the input `sq_ready` into the `sq_out` data registers, whose clock arrives 107 ps before the port budget's reference; setup met at TT and FF and in shift, hold met everywhere), electrical (237 pins over the slew limit at SS, 122 at TT, 96 at FF) and clocks (port skew 59.6 ps at SS against 55.6, two `sq_out` registers). The project's own checks pass utilization (61.23%), SLVT share (12.18%), scan chains, scan shift, the views and the four-state reset check, and fail the clock-tree slew (19 pins over 70 ps, worst 86.6 ps) and the clock trunk share (88.35%), so `make signoff` ends with an error. The whole run before it, of 5937e36 on the same layout without the slew step, had 452 slew pins at SS (runs/make_signoff_late_clock.rst).
 
-The flow of the current commit adds a port skew step to the swap stage (a86821d), which no whole run has judged yet: it gives the leaf buffer above the `sq_out` data registers and the branch of the two early stage registers RVT flavours, each under a hold guard, and reads the constraints again after the clock steps. The sign-off timing and drc checks of its layout, run as check groups, read setup -4.9 ps at SS on 6 endpoints (from -19.8 ps on 34), port skew met at every corner (54.1 ps at SS against 55.6, the clocks check open no more), slew as above, drc pass, and a new hold miss of -0.43 ps at TT on one scan path into a data register, which the stage's hold step does not see since it works at the fast corner only (runs/swap_port_skew.rst).
+The flow of the current commit adds a port skew step to the swap stage (a86821d), which no whole run has judged yet: it gives the leaf buffer above the `sq_out` data registers and the branch of the two early stage registers RVT flavours, each under a hold guard, and reads the constraints again after the clock steps. The sign-off timing and drc checks of its layout, run as check groups, read setup -4.9 ps at SS on 6 endpoints (from -19.8 ps on 34), port skew met at every corner (54.1 ps at SS against 55.6, the clocks check open no more), slew as above, drc pass, and a new hold miss of -0.43 ps at TT on one scan path into a data register, which the stage's hold step does not see since it works at the fast corner only (runs/swap_port_skew.rst). The swap stage now loads the typical corner beside the slow and fast ones for its hold guards and hold step (cc9b7b6), which no stage run has judged yet.
 
 What moved the figures since the last whole run before this one (the `make signoff` of 0350def, setup -266.1 ps, runs/make_signoff_full.rst): the route after repair ends clean once the repair stage routes every net globally again (runs/route_after_repair_e57c680.rst); setup repair at global route and after routing is no longer bounded at ten moves (runs/setup_repair_bound.rst); the repair stage replaces each constant's buffer tree by a tie cell at each load, buffers the ports beside macros outside the halos, gives SRAM clock pins far from their tree a buffer beside them, and repairs slew with a 20% margin for the second route (runs/repair_sources_and_swaps.rst); and the swap stage gives SLVT flavours to the cells on failing setup paths, RVT flavours to the clock cells that feed only the capture registers left failing (the `sq_out` output gate's branch), slower flavours on failing hold paths, and SLVT drivers to nets over the slew limit, none of which needs a route since the kit's flavours of a cell share one abstract (runs/make_signoff_late_clock.rst). Balancing each clock gate's registers against the ungated ones brought nothing once the repair was unbounded and stays off (runs/gate_balance.rst).
 
@@ -22,13 +24,13 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | hold at SS and FF | slack at least 0 | whole sign-off run: met at every corner in both modes, worst +1.0 ps at FF (the descriptor store's write queue into bank 0); -2.6 ps at FF before the swap stage's hold step. With the port skew step (a86821d, timing checks only): -0.43 ps at TT on one scan path, met at SS and FF | make_signoff_d1f8b67.rst, e57c680; repair_sources_and_swaps.rst; swap_port_skew.rst | met in the whole run; open with a86821d |
 | maximum transition | 100 ps signals, 70 ps clocks | whole sign-off run: 237 pins over 100 ps at SS, 122 at TT, 96 at FF, worst 406 ps (452, 138 and 99 before the swap stage's slew step); check_clock_slew: 19 pins over 70 ps (13 at SS, 6 at FF), worst 86.6 ps at a leaf buffer | make_signoff_d1f8b67.rst, e57c680; make_signoff_late_clock.rst | open |
 | SLVT share | at most 32% of cells | 12.18% (30,588 of 251,202 cells) | check_vt_share in make signoff, make_signoff_d1f8b67.rst, e57c680 | met |
-| sustained requests | at most 4 cycles a request | 3.998 | signoff bench, make_signoff_d1f8b67.rst, e57c680 | met |
-| sustained fragments | at most 2 cycles a fragment | 1.999 | signoff bench, make_signoff_d1f8b67.rst, e57c680 | met |
-| east-port bound with a cut inside a descriptor | 5 cycles a request | 5.013 (testbench allows 10%) | signoff bench, make_signoff_d1f8b67.rst, e57c680 | met |
-| testbench runs | all pass | 15 of 15 bench items; all 11 runs also at seeds 1 to 12 (132 runs, outside the bench's list, f929d3e) | signoff bench, make_signoff_d1f8b67.rst, e57c680 | met |
-| coverage | 90% of lines and of branches | 99.9% of lines, 99.4% of branches | signoff coverage, make_signoff_d1f8b67.rst, e57c680 | met |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20) | signoff mutants, make_signoff_d1f8b67.rst, e57c680 | met |
-| gate-level simulation | every run on both netlists, four starts | all 22 pass, on the synthesized and the final netlist of this layout | signoff gatesim, make_signoff_d1f8b67.rst, e57c680 | met |
+| sustained requests | at most 4 cycles a request | 4.000, workload with completions a random 60 to 200 cycles after their entries (4.807 before the mend) | signoff bench, rtl_mend_95189c3.rst, 95189c3 | met |
+| sustained fragments | at most 2 cycles a fragment | 2.000 (2.403 before the mend) | signoff bench, rtl_mend_95189c3.rst, 95189c3 | met |
+| east-port bound with a cut inside a descriptor | 5 cycles a request | 5.000 (testbench allows 10%) | signoff bench, rtl_mend_95189c3.rst, 95189c3 | met |
+| testbench runs | all pass | 16 of 16 bench items (12 runs); the 11 runs of the time also at seeds 1 to 12 (132 runs, outside the bench's list, f929d3e) | signoff bench, rtl_mend_95189c3.rst, 95189c3 | met |
+| coverage | 90% of lines and of branches | 99.96% of lines, 99.56% of branches | signoff coverage, rtl_mend_95189c3.rst, 95189c3 | met |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20); the engine-bound stream of the cuts run catches the mutant that the mended RTL's spare rate hid from the workload | signoff mutants, rtl_mend_95189c3.rst, 95189c3 | met |
+| gate-level simulation | every run on both netlists, four starts | all 12 runs pass on the synthesized netlist of 95189c3 from all four starts (signoff gatesim, the final netlist not yet built, so the check fails there); all 22 passed on both netlists of e57c680 | signoff gatesim, rtl_mend_95189c3.rst, 95189c3; make_signoff_d1f8b67.rst, e57c680 | open for 95189c3 |
 | cells | 100,000 planned, 150,000 in the size check (buffers and ties aside) | 166,260 (179,266 with buffers and ties) | signoff size, make_signoff_d1f8b67.rst, e57c680 | open |
 | outline | 52% utilization, 1.6 times as tall as wide, at freeze | core 233.712 x 373.680 um, die 238.032 x 378.000 um (89,976.1 um2) | placed_c7_engine_reads, cb77732 | frozen |
 | scan chains | 24, lengths within 2%, shift through all | 24 of 1,187 to 1,188 flops (0.08%); shift through all chains passes | check_scan_chains and check_scan_shift on the final layout, make_signoff_d1f8b67.rst, e57c680 | met |
@@ -36,7 +38,7 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | static IR drop | within 3% per rail | VDD 1.61% (11.3 mV), VSS 2.39% (16.7 mV), over the 11 M9 pin shapes, at 127.86 mW | signoff ir, make_signoff_d1f8b67.rst, e57c680 | met |
 | routing, DRC, LVS, GDS | signals on M2 to M7, no marker | GDS of the final layout; the route after repair ended clean (9 iterations); routing, drc (on the windows that the check samples) and lvs pass | signoff routing, drc, lvs, make_signoff_d1f8b67.rst, e57c680 | met |
 
-What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose eleven runs pass at 99.9% line and 99.4% branch coverage; constraints for both modes; and the flow from synthesis to a clean route, fill and GDS, whose final layout passes drc, lvs, routing, ir, power, gate-level simulation and hold in a whole sign-off run. What is open is listed in `signoff/pending` with its figures: setup (-19.8 ps) and port skew at the early-clocked `sq_out` registers, the pins over the slew limit (452, or 237 with the slew step), the cell count, the clock-tree slew at 19 pins and the clock trunk share; and no whole sign-off run has judged the layout of the current commit, whose swap stage has the slew step.
+What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose twelve runs pass at 99.96% line and 99.56% branch coverage; constraints for both modes; and the flow from synthesis to a clean route, fill and GDS, whose final layout passes drc, lvs, routing, ir, power, gate-level simulation and hold in a whole sign-off run. What is open is listed in `signoff/pending` with its figures: setup (-19.8 ps) and port skew at the early-clocked `sq_out` registers, the pins over the slew limit (452, or 237 with the slew step), the cell count, the clock-tree slew at 19 pins and the clock trunk share; and no whole sign-off run has judged the layout of the current commit, whose swap stage has the slew step.
 
 ## Building and testing
 
