@@ -53,8 +53,9 @@ mutants                          26 of 30 (old bench)            26 of 30, see b
 synthesis, cells                 179,286 (22,088.9 um2)          180,208 (22,189.5 um2)
 ===============================  ==============================  ==============================
 
-``signoff run --only gatesim`` on the new RTL's synthesized netlist passed all 12 runs from all four starts (284 s
-at two jobs); the check failed on the final netlist, which did not exist yet.
+``signoff run --only gatesim`` on the new RTL's synthesized netlist passed all 12 runs from all four starts, with the
+engine-bound stream of the cuts run too (447 s at one job); the check failed on the final netlist, which did not
+exist yet.
 
 The old workload run (completions 24 plus or minus 6 cycles after the list fetch) read 3.998 and 1.999 on the old RTL
 and 4.004 and 2.002 on the new. With the new RTL and the workload runs alone, an inverted ``walk_hold`` in split engine 0
