@@ -90,3 +90,22 @@ At global route the worst path of the new layout runs from ``sq_ready`` into the
 every layout before it, now with their clock 185 ps ahead of the port budget's reference (152 ps on the old RTL's
 layout of this machine), and the hold misses are input paths from ``cq_data`` into the completion FIFO's write
 register, which the global route stage's repair left at its margin (RSZ-0064).
+
+The detailed route (ten threads, 1 h 40 min) ended clean after ten iterations, 2,053,538 um of wire. On its extracted
+parasitics the repair stage read setup -80.9 ps at SS (TNS -6.73 ns), worst from ``parity_buffer[1]`` of split engine
+0 into the enables of its load gate's clock-gate copies, and hold -3.6 ps (``sq_out`` pointers into a FIFO bank).
+Its repair resized 3,877 cells and added 5,511 buffers and 3,352 clones for slew (6,101 pins over the limit before),
+127 hold buffers (hold +1.9 ps in its own estimate, RSZ-0064 at the margin), and left setup at -41.7 ps on 44
+endpoints, the worst from ``rsp_ready`` into the ring counters (RSZ-0062). The route after repair was stopped by hand
+at its sixth iteration (87 markers) to end the session between runs, so the swap stage, fill, GDS and every sign-off
+check of this layout are still to run, from the repair stage's database.
+
+===========================================  ==========================
+stage (RTL 95189c3)                          figure
+===========================================  ==========================
+detailed route, markers                      0 after 10 iterations
+routed and extracted, setup WNS / TNS        -80.9 ps / -6.73 ns
+routed and extracted, hold                   -3.6 ps
+after the repair stage's repair (its STA)    setup -41.7 ps, hold +1.9 ps
+route after repair                           stopped at iteration 5, 87 markers
+===========================================  ==========================
