@@ -763,6 +763,10 @@ def run_ring(script):
     read_write(script, 0, model.WRITE10, 32, [4096] * 4, align=16)
     script.wait_idle()
 
+    # the ring reset alone follows here, with ENABLE clear while firmware sets up again
+    script.ring(CONTROL, script.tag << 8, write=True)
+    ring_reset_alone(script)
+
 
 def run_reset_core(script):
     script.knobs(latency=400, jitter=100, dummy_reads=1)
@@ -872,7 +876,7 @@ def run_reset_core(script):
     script.check_counters()
 
 
-def run_reset_ring(script):
+def ring_reset_alone(script):
     script.knobs(latency=50, jitter=20)
     script.setup()
     base_high = int(script.table["sgl_base"], 0) >> 32
@@ -1147,7 +1151,6 @@ RUNS = {
     "backpressure": run_backpressure,
     "ring": run_ring,
     "reset_core": run_reset_core,
-    "reset_ring": run_reset_ring,
     "reset_both": run_reset_both,
     "dsr_full": run_dsr_full,
     "cid_tag": run_cid_tag,
