@@ -31,7 +31,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "sntl_tb", "files": ["tb/sntl_tb.sv"], "inc": [], "data": ["tb/vectors"], "seconds": 40, "plusargs": ["+test=workload", "+test=commands", "+test=cuts", "+test=errors", "+test=backpressure", "+test=ring", "+test=reset_core", "+test=reset_both +seed=1", "+test=dsr_full", "+test=cid_tag", "+test=random +seed=2"]},
+  "bench": {"top": "sntl_tb", "files": ["tb/sntl_tb.sv"], "inc": [], "data": ["tb/vectors"], "seconds": 40, "plusargs": ["+test=workload", "+test=commands", "+test=cuts", "+test=errors", "+test=backpressure", "+test=ring", "+test=reset_core", "+test=reset_both +seed=1", "+test=dsr_full", "+test=cid_tag", "+test=reset_stale", "+test=random +seed=2"]},
   "spec": "doc/specification.rst",
   "model": "model/sntl_model.py",
   "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_128x64", "fakeram7_64x256"],

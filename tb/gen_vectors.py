@@ -35,6 +35,8 @@ OP_IN_FLIGHT = 0x0F
 OP_TWIN = 0x10
 OP_SCAN = 0x11
 OP_HOLD = 0x12
+OP_STALE_ARM = 0x13
+OP_STALE_WAIT = 0x14
 OP_END = 0xFF
 
 # ring flags
@@ -43,7 +45,7 @@ RING_SECOND = 64
 
 # the bench's sequencer waits at these, so submissions queued before one may already be out
 BLOCKING = {OP_RING, OP_WAIT_IDLE, OP_WAIT, OP_RANDOM_WAIT, OP_CORE_RESET, OP_RING_RESET, OP_SCAN,
-            OP_WAIT_RESPONSES, OP_HOLD}
+            OP_WAIT_RESPONSES, OP_HOLD, OP_STALE_WAIT}
 
 # reset triggers
 NOW, AFTER_REQUEST_BEATS, AFTER_RESPONSE_BEATS, AFTER_SUBMISSIONS = 0, 1, 2, 3
@@ -60,6 +62,10 @@ NS_TABLE = 0x800
 
 NODE = 21
 MINIMUM_RESET_PS = 80_000
+
+# stale completions after a core reset, one case for each cycle of offset from the new request's first beat
+STALE_OFFSETS = 64
+
 KNOBS = ["request_gap", "response_stall", "submission_stall", "latency", "jitter", "fetch_gap",
          "dummy_reads", "stall_burst", "completion_burst", "idle_timeout"]
 
@@ -347,6 +353,17 @@ class Script:
 
     def release(self):
         self.emit(OP_HOLD)
+
+    def stale_after_beat(self, offset, count, field):
+        """Send the completions lost at the last core reset, with their tag of issue and this status, from
+        offset cycles after the next request's first beat is taken in."""
+        self.emit(OP_STALE_ARM, offset | count << 16 | field << 32)
+        self.counters["dropped"] += count
+        self.counters["completions"] += count
+
+    def stale_sent(self):
+        """Wait until those completions are sent, and fail on one whose index was not issued again."""
+        self.emit(OP_STALE_WAIT)
 
     def bogus(self, cid, count=1):
         self.emit(OP_BOGUS, cid | count << 32)
@@ -1091,6 +1108,40 @@ def run_cid_tag(script):
     script.check_counters()
 
 
+def run_reset_stale(script):
+    first = True
+
+    # a stale completion matched in error would give its failing status to the new request
+    stale_status = status(2, 0x81)
+
+    # each case starts from a core reset, so that the requests after the second reset are given the
+    # CID indices of those before it, and the stale completions sweep the window in which the new
+    # owners' entries are not yet written. The second pass keeps dsr_ reading throughout, which moves
+    # the engines' timing against the first beat.
+    for east_reads in (0, 1):
+        script.knobs(latency=20, dummy_reads=east_reads, idle_timeout=500)
+        for offset in range(STALE_OFFSETS):
+            script.core_reset()
+            script.setup(namespaces=first)
+            first = False
+            script.hold()
+            read_write(script, 0, model.READ10, 32, [4096] * 4, align=16)
+            read_write(script, 0, model.WRITE10, 16, [4096] * 2, align=16)
+            script.hold(count=3)
+
+            script.core_reset()
+            script.setup(namespaces=False)
+            script.stale_after_beat(offset, 3, stale_status)
+            read_write(script, 0, model.READ10, 32, [4096] * 4, align=16)
+            read_write(script, 0, model.WRITE10, 16, [4096] * 2, align=16, statuses=[status(0, 0x06)])
+            script.hold(count=3)
+            script.stale_sent()
+            script.release()
+            script.wait_idle()
+            script.ring(STATUS, expect=0b111, mask=0b111)
+            script.check_counters()
+
+
 def run_dsr_full(script):
     script.knobs(latency=16, jitter=64, dummy_reads=1, completion_burst=24)
     script.setup()
@@ -1154,6 +1205,7 @@ RUNS = {
     "reset_both": run_reset_both,
     "dsr_full": run_dsr_full,
     "cid_tag": run_cid_tag,
+    "reset_stale": run_reset_stale,
     "random": run_random,
 }
 SEEDS = {"reset_both": 1, "random": 2}

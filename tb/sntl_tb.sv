@@ -40,6 +40,8 @@ module sntl_tb;
   localparam logic [7:0] OP_TWIN = 8'h10;
   localparam logic [7:0] OP_SCAN = 8'h11;
   localparam logic [7:0] OP_HOLD = 8'h12;
+  localparam logic [7:0] OP_STALE_ARM = 8'h13;
+  localparam logic [7:0] OP_STALE_WAIT = 8'h14;
   localparam logic [7:0] OP_END = 8'hff;
 
   // ring operation flags
@@ -183,6 +185,16 @@ module sntl_tb;
   int cid_owner [int];
   int stale_cids [$];
 
+  // stale completions sent from a set offset after the next request's first beat, by CID index
+  int late_cids [$];
+  logic [14:0] late_status = '0;
+  int late_offset = 0;
+  bit late_armed = 1'b0;
+  longint late_first_beat = -1;
+  int late_cid [int];
+  longint late_sent [int];
+  longint late_reissued [int];
+
   function automatic logic [511:0] fragment_entry(input int fragment);
     return vectors[fragment_word[fragment]];
   endfunction
@@ -288,6 +300,10 @@ module sntl_tb;
           if (sending_beat == 0) begin
             request_state[sending] = STATE_SENDING;
             request_starts++;
+            if (late_armed) begin
+              late_first_beat = cycle;
+              late_armed = 1'b0;
+            end
           end
           sending_beat++;
           if (sending_beat == request_beats[sending]) begin
@@ -522,6 +538,9 @@ module sntl_tb;
     if (cid_owner.exists(cid_index)) begin
       fail($sformatf("cid index %0d issued twice", cid_index));
     end
+    if (late_cid.exists(cid_index) && !late_reissued.exists(cid_index)) begin
+      late_reissued[cid_index] = cycle;
+    end
     if (fragment_pointer(found) && entry[195:192] != 4'd0) begin
       fail($sformatf("list address %016h not entry aligned", entry[255:192]));
     end
@@ -729,7 +748,15 @@ module sntl_tb;
           burst_left = completion_queue.size();
         end
       end
-      if (credits > 0 && !completions_held && completion_queue.size() > 0 && completion_queue[0].due <= cycle &&
+      // the offset counts from the edge after the first beat, whichever process saw the beat first
+      if (credits > 0 && late_first_beat >= 0 && late_cids.size() > 0 && cycle > late_first_beat + late_offset) begin
+        int cid;
+        cid = late_cids.pop_front();
+        credits--;
+        cq_valid <= 1'b1;
+        cq_data <= {late_status, 1'($urandom), 16'(cid), 16'($urandom), 16'($urandom), 32'($urandom), 32'($urandom)};
+        late_sent[cid % 1024] = cycle;
+      end else if (credits > 0 && !completions_held && completion_queue.size() > 0 && completion_queue[0].due <= cycle &&
           (completion_burst == 0 || burst_left > 0)) begin
         completion_t item;
         logic [511:0] info;
@@ -1515,6 +1542,54 @@ module sntl_tb;
         end
         OP_MEASURE: begin
           measure(op);
+          word++;
+        end
+        OP_STALE_ARM: begin
+          if (stale_cids.size() != int'(op[31:16])) begin
+            fail($sformatf("%0d completions lost at the core reset, expected %0d", stale_cids.size(), op[31:16]));
+          end
+          late_cids = stale_cids;
+          stale_cids.delete();
+          late_cid.delete();
+          late_sent.delete();
+          late_reissued.delete();
+          foreach (late_cids[index]) begin
+            late_cid[late_cids[index] % 1024] = late_cids[index];
+          end
+          late_offset = int'(op[15:0]);
+          late_status = op[46:32];
+          late_first_beat = -1;
+          late_armed = 1'b1;
+          word++;
+        end
+        OP_STALE_WAIT: begin
+          int waited;
+          string line;
+          waited = 0;
+          while ((late_armed || late_cids.size() > 0) && waited < idle_timeout) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (late_armed || late_cids.size() > 0) begin
+            fail($sformatf("%0d stale completions not sent within %0d cycles", late_cids.size(), idle_timeout));
+          end
+
+          // a stale completion proves nothing unless its index was issued again after the reset
+          line = $sformatf("stale completions at offset %0d, in cycles from the first beat:", late_offset);
+          foreach (late_cid[index]) begin
+            if (!late_reissued.exists(index)) begin
+              fail($sformatf("cid index %0d of stale completion %04h not issued again after the core reset",
+                             index, late_cid[index]));
+            end else if (late_sent.exists(index)) begin
+              line = {line, $sformatf(" %04h sent at +%0d, index issued again at +%0d;", late_cid[index],
+                                      late_sent[index] - late_first_beat, late_reissued[index] - late_first_beat)};
+            end
+          end
+          $display("%s", line);
+          late_cids.delete();
+          late_cid.delete();
+          late_armed = 1'b0;
+          late_first_beat = -1;
           word++;
         end
         OP_HOLD: begin
