@@ -46,7 +46,7 @@ The plan was reviewed by readers who had no part in it, working concrete cases t
      - Core reset alone with commands outstanding. The cleared free lists hand CID 0 and chunk 0 to a new request, a stale completion for CID 0 reports GOOD for it, and ``dsr_`` accepted reads in reset.
      - serious
      - The block stays disabled after reset until firmware sets enable, CID bits 15:10 carry a tag that changes after each reset, and ``dsr_ready`` is low in reset.
-     - testbench run reset_core
+     - testbench runs reset_core and reset_stale
    * - R8
      - A flop behind a closed clock gate sees no edge in reset, so free-list bits of CIDs in flight stay set and ``sq_valid`` stays high.
      - serious

@@ -561,8 +561,10 @@ directed cases of the top-level testbench. Times are in core clock cycles.
 
 The tag change with commands outstanding (fault 5) has its directed case
 in the testbench run cid_tag. A stale completion on an index whose new
-entry write is still pending (fault 6) has none: it needs a core reset, a
-new request on the same index and the old completion within the few
-cycles before that entry reaches the CID store. Fault 7 breaks a rule for
-firmware, and fault 9 fails only at a queue depth of one, which the RTL
-does not build, so neither gives a case.
+entry write is still pending (fault 6) has its case in the run
+reset_stale, which sweeps the old completions across the new entries'
+writes after a core reset. With the merger's pending-entry test removed
+from a scratch copy of the RTL, 7 of its 128 cases fail, at offsets 28
+to 32 cycles, so the window it hits is a few cycles wide. Fault 7 breaks
+a rule for firmware, and fault 9 fails only at a queue depth of one,
+which the RTL does not build, so neither gives a case.
