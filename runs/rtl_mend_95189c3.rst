@@ -167,7 +167,7 @@ the first, then 26,680, 24,392, 2,023, 438, 147, 45, 9, 7, 7, 5, 5, 0), 2,088,15
 parasitics were extracted (the swap stage's first step), and an STA outside the flow, at SS and FF only, in mode func with
 the crossings timed for hold as the swap stage times them, read setup -54.2 ps at SS (TNS -6.27 ns), worst into
 ``u_desc_store.write_data_queue[1][416]``, and hold -1.1 ps at FF on ``u_cq_in.bank_write_data[3]``, the only miss
-among the five worst hold paths. The swap stage, fill, GDS and the sign-off have not run on this build.
+among the five worst hold paths.
 
 The hold misses at the ``cq_data`` inputs, worst at the global route stage of both builds, after the route after
 repair of the second and after the swap stage of the first (-11.3 ps), were traced on this build's global route database (placement parasitics, FF): the
@@ -179,3 +179,75 @@ that branch buffer, which no later stage moves; the flow was not changed for it 
 registers of ``clk`` on the same database, four ``dsr_address`` registers are clocked later than the mean by more than
 5% of the period at SS, and 30 ``sq_out`` registers earlier (worst -91.4 ps), which the swap stage's clock steps
 address for the early ones only.
+
+Swap stage, GDS and sign-off of the second build
+------------------------------------------------
+
+The next session on the same machine ran ``make swap`` and ``make final`` at 14 threads on the databases of the second
+build (the swap stage 57 min, single-threaded in practice; fill and GDS 5 min). The swap stage read setup -29.00 ps
+at SS (TNS -689.4 ps) after its setup step, 1,433 cells to SLVT flavours (13 undone for hold); the late clock, nine
+clock cells of the ``sq_out`` output gate's branch to RVT (-16.43 ps, TNS -60.5 ps); port skew, mean insertion at the
+1,004 port registers 576.9 ps, earliest 553.6 ps (``sq_data[369]``), none beyond the limit, and the one leaf buffer
+that it tried went back for hold (-22.28 ps); the constraints read again (-9.43 ps, TNS -18.5 ps, hold -10.94 ps);
+slew, 706 pins over the limit, 235 drivers to SLVT (511 left); hold, 46 cells to slower flavours (hold -8.80 ps).
+``make final`` wrote fill and the GDS (231 cells); its picture is byte for byte the first build's,
+``runs/sntl_final_95189c3.png``.
+
+The sign-off ran as three check-group runs beside each other on that layout, both modes at all three corners:
+``--only timing`` at eight jobs (1 h 36 min), ``--only drc`` at two (1 h 06 min), and ``make signoff THREADS=4`` with
+``--only lock,design,gatesim,logic,layout,lvs,project`` (1 h 04 min for its ``signoff`` run, beside which the
+project's own checks ran). The function groups (lock, design, bench, coverage, mutants) ran at ten jobs on the same
+commit while the swap stage ran. No single ``signoff run`` covered every check of this layout.
+
+===========================================  ================================================================
+check (RTL 95189c3, second build)            result
+===========================================  ================================================================
+bench, coverage, mutants                     pass: 12 runs; 99.96% lines, 99.56% branches; 26 of 30 and
+                                             20 of 20 mutants; 4.000 cycles a request, 2.000 a fragment
+gatesim                                      pass: 24 of 24, all twelve runs on the synthesized and the
+                                             final netlist from four starts
+equiv, rtl, structure, crossings             pass
+placement, macros, grid, routing, lvs        pass
+drc                                          pass (183 of the die's 912 windows, as the check samples)
+power, ir                                    pass: 154.02 mW at TT on the workload run (40.1 us, clock
+                                             40.4 mW, SRAMs 71.9 mW); drop VDD 1.82% (12.7 mV), VSS 2.39%
+                                             (16.7 mV)
+corners, parasitics, clocks, sdc,            pass; port skew 45.5 ps at SS against 55.6 ps (the latest
+constrained, exceptions                      port register is ``u_desc_store.dsr_address[4]``)
+slack                                        open: setup -9.43 ps at SS in func, 6 of 60,554 endpoints
+                                             (18.5 ps in all), ``u_desc_store.dsr_address[5]`` into
+                                             ``write_data_queue[1][445]``; hold -9.36 ps at FF in both
+                                             modes, 20 endpoints (78.9 ps in all), ``cq_data[99]`` into
+                                             ``u_cq_in.bank_write_data[3]``; met at TT, at SS for hold and
+                                             in shift for setup
+electrical                                   open: 511 pins over the slew limit at SS, 301 at TT, 258 at
+                                             FF in each mode, worst 746.5 ps at ``wire22787/A``;
+                                             capacitance met
+size                                         open: 167,028 cells without buffers and ties (at most 150,000)
+goals                                        error in the ``make signoff`` run, which left the bench out;
+                                             the function run measured both goals (4 and 2)
+record                                       fail: power 154.02 mW against the recorded 127.86 mW (of RTL
+                                             e57c680 and its older workload run); renewed below
+frozen, antenna, rebuilt, levels, faults     n/a
+check_utilization, check_vt_share            pass: 61.68% (255,697 cells); SLVT 11.76%
+check_scan_chains, check_scan_shift          pass: 24 chains of 1,193 to 1,194 flops; shift through all
+views, xcheck                                pass
+check_clock_slew                             fail: 51 pins over 70 ps (29 at SS, 22 at FF in each mode),
+                                             worst 101.7 ps at SS at ``clkbuf_leaf_13_clk/A``
+report_clock_trunks                          fail: 88.03% of 23,861.2 um of trunk wire on M5 to M7
+===========================================  ================================================================
+
+The worst slew pins are inputs of wire buffers at the far end of nets that the detailed router took far around: the
+net into ``wire22787`` has one load 45.1 um from its driver and 302.2 um of wire, the one into ``wire18256`` 39.1 um
+and 286.0 um, the one into ``wire6400`` 23.2 um and 246.1 um, each driven by an SLVT buffer already, so the swap
+stage's slew step has nothing left to give them; each needs a buffer and a route (read from ``final.odb`` with a
+short OpenDB script outside the flow). The clock-tree slew misses are nearly all inputs of leaf buffers 54 to 80 um from
+their branch buffer: the worst, ``clkbuf_leaf_12_clk`` and ``clkbuf_leaf_13_clk`` (clock-gate copies of split engine
+0's load gate), lie 67 to 72 um west of ``clkbuf_5_5_0_clk``, and eight leaves of ``clkbuf_6_61__f_clk_regs``
+(``clkbuf_leaf_368`` to ``377_clk_regs``, up to 95.4 ps), among them the ``cq_in`` capture registers' leaf, hang on the
+branch buffer placed west of the merger's context bank macros as traced above, the same cause as the ``cq_data`` hold
+misses (read from ``final.odb`` with a short OpenDB script outside the flow). The power figure is 20% above the e57c680 layout's 127.86 mW, but the workload run that
+the power check simulates changed with the mend (completions out of order 60 to 200 cycles after their entries, at
+the full rate, 40.1 us of it simulated now), so the two figures are not of the same stimulus; no run separated the
+share of the stimulus from that of the layout.
+

@@ -79,3 +79,5 @@ rtl_mend_placed_2,95189c3,placed (flow of cc9b7b6; second build from synthesis),
 rtl_mend_grt_2,95189c3,global route with repair (flow of cc9b7b6; second build),-86.5,-9838,-18.4,0,,,rtl_mend_95189c3.rst
 rtl_mend_routed_2,95189c3,detailed route at 14 threads (extracted; before repair; flow of cc9b7b6; second build),-96.2,-6854,-4.7,,0,,rtl_mend_95189c3.rst
 rtl_mend_eco_route_2,95189c3,route after repair at 14 threads (extracted; SS and FF only; flow of cc9b7b6; second build),-54.2,-6270,-1.1,,0,,rtl_mend_95189c3.rst
+rtl_mend_swap_2,95189c3,swap stage (its own STA at SS/TT/FF; flow of cc9b7b6; second build),-9.4,-19,-8.8,,,,rtl_mend_95189c3.rst
+rtl_mend_signoff_2,95189c3,final layout (sign-off as check-group runs: timing; drc; make signoff with the rest; flow of cc9b7b6; second build),-9.4,-19,-9.4,,0,32669,rtl_mend_95189c3.rst

@@ -2,15 +2,15 @@
 
 `sntl` is the virtio-scsi to NVMe request translator of a DPU's storage-emulation tile, one hardened block in ASAP7 for 900 MHz at the SS corner with end-of-life aging. It takes virtio-scsi command requests with their data or UNMAP descriptors on a 256-bit stream, checks them against a 64-entry namespace table, cuts each transfer at the namespace's transfer size and I/O boundary, and issues 64-byte NVMe submission entries with SGL lists held in its own descriptor store, which the SSD side reads back through a port of its own. Out-of-order NVMe completions are merged per request, their status is mapped to SCSI status and sense, and one virtio-scsi response with its used-ring element leaves for each request. It holds 20 SRAM macros and two split engines. The interface is specified in [doc/interface.rst](doc/interface.rst) and the design in [doc/specification.rst](doc/specification.rst).
 
-![final layout of RTL 95189c3 (runs/rtl_mend_95189c3.rst), which no sign-off check has judged](runs/sntl_final_95189c3.png)
+![final layout of RTL 95189c3 (runs/rtl_mend_95189c3.rst), judged by the sign-off in check-group runs: setup, hold and slew open](runs/sntl_final_95189c3.png)
 
 The block is **not signed off**. RTL freeze is declared (RTL of cb77732), with three changes since: 2bfbf0e writes the split engine's pipe-gate enable without its redundant terms, e57c680 lets `sq_ready` reach the `sq_out` output register through its flops' load select instead of its clock gate's enable and writes the request FIFO's reserved field as zero, as the specification defines it, and 95189c3 mends three defects seen at the ports (runs/rtl_mend_95189c3.rst): completions are matched against the CID tag that their command was issued with, so a CID_TAG change no longer loses them; the merger admits completions of different requests one a cycle (a three-entry response queue and drain room in the admission test) and the CID and context free lists no longer claim empty words, so out-of-order completions no longer slow the block; and a ring access met by a core reset is answered as performed or with ERROR, never with cleared data. The core is fixed at 233.712 x 373.680 um and the die at 238.032 x 378.000 um, **89,976.1 um2**. The flow's stages go from synthesis through the clock tree, a global route stage that repairs slew, hold and setup on its own parasitics, the detailed route, a repair stage on the routed database, a second route of the whole block, threshold-voltage swaps for the setup, hold and slew misses left and a later clock for the early `sq_out` registers and for the port registers clocked too early (which need no route, since the kit's flavours of a cell share one abstract), fill and GDS; `make signoff` judges the result with `signoff` in both modes at all three corners and with the project's own checks, and writes the hand-off views (`make views`).
 
-The RTL of the current commit (95189c3) has no judged layout yet. Its run of the flow from synthesis went through the route after repair (clean after 13 iterations), the swap stage and the GDS (runs/rtl_mend_95189c3.rst): the swap stage's own STA left setup at -23.3 ps at SS (TNS -0.17 ns, `dsr_address` into the descriptor store's write queues) and hold at -11.3 ps at FF (ten `cq_data` input paths), and the project's checks of utilization (61.69%), SLVT share (11.94%), scan chains and scan shift passed on it, but no `signoff` check of that layout ended before its machine stopped. A second build from synthesis on a new machine went through the route after repair (clean after 13 iterations; setup -54.2 ps at SS and hold -1.1 ps at FF on its extracted parasitics, before the swap stage); its swap stage, GDS and sign-off have not run. A build from synthesis to GDS takes about 7.5 hours on this machine and the sign-off's timing group about 1.5 more. The figures of the layout rows below are therefore of RTL e57c680, before the mend, and the function rows of the current commit.
+The layout of the current commit's RTL (95189c3, flow of cc9b7b6) was built from synthesis to GDS and judged by `signoff` in both modes at all three corners, as check-group runs on one layout rather than one whole run (runs/rtl_mend_95189c3.rst, second build): `--only timing`, `--only drc`, `make signoff` with the remaining groups and the project's own checks, and the function groups beside them. It is **not signed off**: besides size (167,028 cells against at most 150,000), slack is open with setup -9.4 ps at SS in func on 6 endpoints (18.5 ps in all, `dsr_address` into the descriptor store's write queues) and hold -9.4 ps at FF in both modes on 20 `cq_data` input paths (78.9 ps in all), and electrical with 511 pins over the slew limit at SS, 301 at TT and 258 at FF, worst 746.5 ps at the far end of a net that the router took 302 um around for a load 45 um away. Every other check passes: lock, design, bench, coverage, mutants, gatesim (all twelve runs on the synthesized and the final netlist from four starts), equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, power (154.02 mW at TT on the mended workload run), ir, corners, parasitics, clocks (port skew 45.5 ps at SS against 55.6), sdc, constrained and exceptions. The `make signoff` run's goals check errs because its run left the bench out (the function run measured 4.000 and 2.000), and its record check failed on the power figure, whose stimulus changed with the mend; the figures were renewed in runs/signoff.csv. The project's own checks pass utilization (61.68%), SLVT share (11.76%), scan chains, scan shift, the views and the four-state reset check, and fail the clock-tree slew (51 pins over 70 ps, worst 101.7 ps) and the clock trunk share (88.03%). The hold misses and most clock-slew misses come from where the clock tree stage put two branch buffers, far from their leaves, and the worst slew pins from detours of the detailed route; each needs a clock-tree or a buffer-and-route change, which restarts the chain, and a build from synthesis to GDS takes about 7.5 hours on this machine with the sign-off's timing group about 1.5 more.
 
-The latest whole judgement is the `make signoff` of d1f8b67 on the final layout of RTL e57c680 (runs/make_signoff_d1f8b67.rst): `signoff run signoff/sntl.toml` in full, both modes at all three corners, **SIGNOFF OPEN**. 24 checks pass, among them lock, drc, lvs, routing, ir, power (127.86 mW at TT), gatesim, rtl, equiv, bench, coverage, mutants, sdc, constrained and exceptions. Four are open on the pending list: size (166,260 cells against at most 150,000), slack (setup -19.8 ps at SS in func on 34 endpoints, all from the input `sq_ready` into the `sq_out` data registers, whose clock arrives 107 ps before the port budget's reference; setup met at TT and FF and in shift, hold met everywhere), electrical (237 pins over the slew limit at SS, 122 at TT, 96 at FF) and clocks (port skew 59.6 ps at SS against 55.6, two `sq_out` registers). The project's own checks pass utilization (61.23%), SLVT share (12.18%), scan chains, scan shift, the views and the four-state reset check, and fail the clock-tree slew (19 pins over 70 ps, worst 86.6 ps) and the clock trunk share (88.35%), so `make signoff` ends with an error. The whole run before it, of 5937e36 on the same layout without the slew step, had 452 slew pins at SS (runs/make_signoff_late_clock.rst).
+The last whole `signoff run` is the `make signoff` of d1f8b67 on the final layout of RTL e57c680, before the mend (runs/make_signoff_d1f8b67.rst): **SIGNOFF OPEN** with 24 checks passed and size, slack (setup -19.8 ps at SS), electrical (237 slew pins at SS) and clocks (port skew 59.6 ps) open.
 
-The flow of the current commit adds a port skew step to the swap stage (a86821d), which no whole run has judged yet: it gives the leaf buffer above the `sq_out` data registers and the branch of the two early stage registers RVT flavours, each under a hold guard, and reads the constraints again after the clock steps. The sign-off timing and drc checks of its layout, run as check groups, read setup -4.9 ps at SS on 6 endpoints (from -19.8 ps on 34), port skew met at every corner (54.1 ps at SS against 55.6, the clocks check open no more), slew as above, drc pass, and a new hold miss of -0.43 ps at TT on one scan path into a data register, which the stage's hold step does not see since it works at the fast corner only (runs/swap_port_skew.rst). The swap stage now loads the typical corner beside the slow and fast ones for its hold guards and hold step (cc9b7b6), which no stage run has judged yet.
+Since that run the swap stage gained a port skew step (a86821d), which gives the leaf buffer above early port registers an RVT flavour under a hold guard and reads the constraints again after the clock steps (runs/swap_port_skew.rst), and it loads the typical corner beside the slow and fast ones for its hold guards and hold step (cc9b7b6). Both ran in the second build of 95189c3: the port skew step found no port register beyond its limit, and hold is met at TT.
 
 What moved the figures since the last whole run before this one (the `make signoff` of 0350def, setup -266.1 ps, runs/make_signoff_full.rst): the route after repair ends clean once the repair stage routes every net globally again (runs/route_after_repair_e57c680.rst); setup repair at global route and after routing is no longer bounded at ten moves (runs/setup_repair_bound.rst); the repair stage replaces each constant's buffer tree by a tie cell at each load, buffers the ports beside macros outside the halos, gives SRAM clock pins far from their tree a buffer beside them, and repairs slew with a 20% margin for the second route (runs/repair_sources_and_swaps.rst); and the swap stage gives SLVT flavours to the cells on failing setup paths, RVT flavours to the clock cells that feed only the capture registers left failing (the `sq_out` output gate's branch), slower flavours on failing hold paths, and SLVT drivers to nets over the slew limit, none of which needs a route since the kit's flavours of a cell share one abstract (runs/make_signoff_late_clock.rst). Balancing each clock gate's registers against the ungated ones brought nothing once the repair was unbounded and stays off (runs/gate_balance.rst).
 
@@ -20,25 +20,25 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 
 | target | limit | measured | run, RTL commit | status |
 |---|---|---|---|---|
-| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | whole sign-off run: -19.8 ps at SS in func, 34 endpoints (TNS -0.37 ns), all from `sq_ready` into the `sq_out` data registers; met at TT, at FF and in shift. -47.4 ps before the swap stage's late-clock step; -51.4 ps placed. With the port skew step (a86821d, timing checks only): -4.9 ps, 6 endpoints | make_signoff_d1f8b67.rst, e57c680; repair_sources_and_swaps.rst; swap_port_skew.rst | open |
-| hold at SS and FF | slack at least 0 | whole sign-off run: met at every corner in both modes, worst +1.0 ps at FF (the descriptor store's write queue into bank 0); -2.6 ps at FF before the swap stage's hold step. With the port skew step (a86821d, timing checks only): -0.43 ps at TT on one scan path, met at SS and FF | make_signoff_d1f8b67.rst, e57c680; repair_sources_and_swaps.rst; swap_port_skew.rst | met in the whole run; open with a86821d |
-| maximum transition | 100 ps signals, 70 ps clocks | whole sign-off run: 237 pins over 100 ps at SS, 122 at TT, 96 at FF, worst 406 ps (452, 138 and 99 before the swap stage's slew step); check_clock_slew: 19 pins over 70 ps (13 at SS, 6 at FF), worst 86.6 ps at a leaf buffer | make_signoff_d1f8b67.rst, e57c680; make_signoff_late_clock.rst | open |
-| SLVT share | at most 32% of cells | 12.18% (30,588 of 251,202 cells) | check_vt_share in make signoff, make_signoff_d1f8b67.rst, e57c680 | met |
+| setup at SS, 900 MHz (1111 ps), 5% OCV plus aging | slack at least 0 at sign-off; at least -55 ps placed | sign-off timing checks: -9.4 ps at SS in func, 6 endpoints (TNS -0.02 ns), `dsr_address` into the descriptor store's write queues; met at TT, at FF and in shift. -29.0 ps before the swap stage's clock steps; -125.7 ps placed, which misses the placed bar | rtl_mend_95189c3.rst, 95189c3 (second build) | open |
+| hold at SS and FF | slack at least 0 | sign-off timing checks: -9.4 ps at FF in both modes, 20 endpoints (TNS -0.08 ns), all `cq_data` inputs into the completion FIFO's write register, whose capture clock arrives late; met at SS and TT | rtl_mend_95189c3.rst, 95189c3 (second build) | open |
+| maximum transition | 100 ps signals, 70 ps clocks | sign-off electrical: 511 pins over 100 ps at SS, 301 at TT, 258 at FF, worst 746.5 ps (706 at SS before the swap stage's slew step); check_clock_slew: 51 pins over 70 ps (29 at SS, 22 at FF), worst 101.7 ps at a leaf buffer's input | rtl_mend_95189c3.rst, 95189c3 (second build) | open |
+| SLVT share | at most 32% of cells | 11.76% (30,065 of 255,697 cells) | check_vt_share in make signoff, rtl_mend_95189c3.rst, 95189c3 | met |
 | sustained requests | at most 4 cycles a request | 4.000, workload with completions a random 60 to 200 cycles after their entries (4.807 before the mend) | signoff bench, rtl_mend_95189c3.rst, 95189c3 | met |
 | sustained fragments | at most 2 cycles a fragment | 2.000 (2.403 before the mend) | signoff bench, rtl_mend_95189c3.rst, 95189c3 | met |
 | east-port bound with a cut inside a descriptor | 5 cycles a request | 5.000 (testbench allows 10%) | signoff bench, rtl_mend_95189c3.rst, 95189c3 | met |
 | testbench runs | all pass | 16 of 16 bench items (12 runs); the 11 runs of the time also at seeds 1 to 12 (132 runs, outside the bench's list, f929d3e) | signoff bench, rtl_mend_95189c3.rst, 95189c3 | met |
 | coverage | 90% of lines and of branches | 99.96% of lines, 99.56% of branches | signoff coverage, rtl_mend_95189c3.rst, 95189c3 | met |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20); the engine-bound stream of the cuts run catches the mutant that the mended RTL's spare rate hid from the workload | signoff mutants, rtl_mend_95189c3.rst, 95189c3 | met |
-| gate-level simulation | every run on both netlists, four starts | all 12 runs pass on the synthesized netlist of 95189c3 from all four starts (signoff gatesim, the final netlist not yet built, so the check fails there); all 22 passed on both netlists of e57c680 | signoff gatesim, rtl_mend_95189c3.rst, 95189c3; make_signoff_d1f8b67.rst, e57c680 | open for 95189c3 |
-| cells | 100,000 planned, 150,000 in the size check (buffers and ties aside) | 166,260 (179,266 with buffers and ties) | signoff size, make_signoff_d1f8b67.rst, e57c680 | open |
+| gate-level simulation | every run on both netlists, four starts | all 12 runs pass on the synthesized and the final netlist from all four starts (24 of 24) | signoff gatesim, rtl_mend_95189c3.rst, 95189c3 (second build) | met |
+| cells | 100,000 planned, 150,000 in the size check (buffers and ties aside) | 167,028 (180,188 with buffers and ties) | signoff size, rtl_mend_95189c3.rst, 95189c3 | open |
 | outline | 52% utilization, 1.6 times as tall as wide, at freeze | core 233.712 x 373.680 um, die 238.032 x 378.000 um (89,976.1 um2) | placed_c7_engine_reads, cb77732 | frozen |
-| scan chains | 24, lengths within 2%, shift through all | 24 of 1,187 to 1,188 flops (0.08%); shift through all chains passes | check_scan_chains and check_scan_shift on the final layout, make_signoff_d1f8b67.rst, e57c680 | met |
-| clock trunk on M5 to M7 | at least 90% of trunk length | 88.35% of 23,420.3 um on the final layout (92.44% on the baseline layout) | report_clock_trunks, make_signoff_d1f8b67.rst, e57c680; signoff_baseline.rst | open |
-| static IR drop | within 3% per rail | VDD 1.61% (11.3 mV), VSS 2.39% (16.7 mV), over the 11 M9 pin shapes, at 127.86 mW | signoff ir, make_signoff_d1f8b67.rst, e57c680 | met |
-| routing, DRC, LVS, GDS | signals on M2 to M7, no marker | GDS of the final layout; the route after repair ended clean (9 iterations); routing, drc (on the windows that the check samples) and lvs pass | signoff routing, drc, lvs, make_signoff_d1f8b67.rst, e57c680 | met |
+| scan chains | 24, lengths within 2%, shift through all | 24 of 1,193 to 1,194 flops (0.08%); shift through all chains passes | check_scan_chains and check_scan_shift on the final layout, rtl_mend_95189c3.rst, 95189c3 | met |
+| clock trunk on M5 to M7 | at least 90% of trunk length | 88.03% of 23,861.2 um on the final layout (92.44% on the baseline layout) | report_clock_trunks, rtl_mend_95189c3.rst, 95189c3; signoff_baseline.rst | open |
+| static IR drop | within 3% per rail | VDD 1.82% (12.7 mV), VSS 2.39% (16.7 mV), over the 11 M9 pin shapes, at 154.02 mW | signoff ir, rtl_mend_95189c3.rst, 95189c3 (second build) | met |
+| routing, DRC, LVS, GDS | signals on M2 to M7, no marker | GDS of the final layout; the route after repair ended clean (13 iterations); routing, drc (on the windows that the check samples) and lvs pass | signoff routing, drc, lvs, rtl_mend_95189c3.rst, 95189c3 (second build) | met |
 
-What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose twelve runs pass at 99.96% line and 99.56% branch coverage; constraints for both modes; and the flow from synthesis to a clean route, fill and GDS, whose final layout passes drc, lvs, routing, ir, power, gate-level simulation and hold in a whole sign-off run. What is open is listed in `signoff/pending` with its figures: setup (-19.8 ps) and port skew at the early-clocked `sq_out` registers, the pins over the slew limit (452, or 237 with the slew step), the cell count, the clock-tree slew at 19 pins and the clock trunk share; and no whole sign-off run has judged the layout of the current commit, whose swap stage has the slew step.
+What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose twelve runs pass at 99.96% line and 99.56% branch coverage; constraints for both modes; and the flow from synthesis to a clean route, fill and GDS, whose final layout of the current RTL passes drc, lvs, routing, ir, power, clocks and gate-level simulation. What is open is listed in `signoff/pending` with its figures: setup (-9.4 ps) and hold (-9.4 ps at FF), the pins over the slew limit (511 at SS), the cell count, the clock-tree slew at 51 pins and the clock trunk share; and no single whole `signoff run` has judged the layout of the current commit.
 
 ## Building and testing
 
