@@ -251,3 +251,10 @@ the power check simulates changed with the mend (completions out of order 60 to 
 the full rate, 40.1 us of it simulated now), so the two figures are not of the same stimulus; no run separated the
 share of the stimulus from that of the layout.
 
+A whole ``signoff run signoff/sntl.toml`` (twelve jobs) on the same layout was started after the group runs and
+stopped after 2 h 11 min, before its ir, routing, goals and record checks ended, so that the work could land
+between runs. The 25 checks that had ended repeat the group runs' results: lock, design, bench, coverage, mutants,
+structure, placement, equiv, grid, gatesim, drc, rtl, parasitics, corners, crossings, lvs, power, exceptions,
+constrained, clocks, sdc and macros pass; size, electrical and slack are open with the same figures. It gave no
+verdict.
+

@@ -38,7 +38,7 @@ Figures are from the runs named; runs/runs.csv and the records beside it hold th
 | static IR drop | within 3% per rail | VDD 1.82% (12.7 mV), VSS 2.39% (16.7 mV), over the 11 M9 pin shapes, at 154.02 mW | signoff ir, rtl_mend_95189c3.rst, 95189c3 (second build) | met |
 | routing, DRC, LVS, GDS | signals on M2 to M7, no marker | GDS of the final layout; the route after repair ended clean (13 iterations); routing, drc (on the windows that the check samples) and lvs pass | signoff routing, drc, lvs, rtl_mend_95189c3.rst, 95189c3 (second build) | met |
 
-What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose twelve runs pass at 99.96% line and 99.56% branch coverage; constraints for both modes; and the flow from synthesis to a clean route, fill and GDS, whose final layout of the current RTL passes drc, lvs, routing, ir, power, clocks and gate-level simulation. What is open is listed in `signoff/pending` with its figures: setup (-9.4 ps) and hold (-9.4 ps at FF), the pins over the slew limit (511 at SS), the cell count, the clock-tree slew at 51 pins and the clock trunk share; and no single whole `signoff run` has judged the layout of the current commit.
+What is closed: the specification, interface and review table; the reference model and the Murphi models (`make model`); the proof of the decoder's range check (`make formal`); the RTL, frozen with `N_ENGINES` = 2; the self-checking testbench, whose twelve runs pass at 99.96% line and 99.56% branch coverage; constraints for both modes; and the flow from synthesis to a clean route, fill and GDS, whose final layout of the current RTL passes drc, lvs, routing, ir, power, clocks and gate-level simulation. What is open is listed in `signoff/pending` with its figures: setup (-9.4 ps) and hold (-9.4 ps at FF), the pins over the slew limit (511 at SS), the cell count, the clock-tree slew at 51 pins and the clock trunk share; and no single whole `signoff run` has ended on the layout of the current commit (one was stopped before its ir, routing, goals and record checks, its other checks repeating the group runs' results).
 
 ## Building and testing
 
