@@ -38,6 +38,50 @@ add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 
+# Where a strap of one grid ends a few nanometres inside a crossing strap (a core M7 strap cut at a macro's
+# halo, under an M8 strap), pdngen still places a via array on the sliver, with a pad thinner than its cut,
+# so that the cut stands outside both metals (V7.AUX.1). Such a via joins nothing that the strap's other
+# crossings do not join, and is removed; check_power_grid below proves that every shape is still reached.
+proc pdn_inside {inner outer} {
+    return [expr {[$inner xMin] >= [$outer xMin] && [$inner yMin] >= [$outer yMin] &&
+                  [$inner xMax] <= [$outer xMax] && [$inner yMax] <= [$outer yMax]}]
+}
+set removed [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} { continue }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} { continue }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            set cuts {}
+            set pads {}
+            foreach shape [$via getBoxes] {
+                if {[[$shape getTechLayer] getType] eq "CUT"} { lappend cuts $shape } else { lappend pads $shape }
+            }
+            set sliver 0
+            foreach cut $cuts {
+                # each cut within a pad on the layer below and on the layer above
+                set within 0
+                foreach pad $pads {
+                    incr within [pdn_inside $cut $pad]
+                }
+                if {$within < 2} { set sliver 1 }
+            }
+            if {$sliver} {
+                dict incr removed "[[[lindex $cuts 0] getTechLayer] getName] [$via getName]"
+                odb::dbSBox_destroy $box
+            }
+        }
+    }
+}
+set total 0
+dict for {kind count} $removed {
+    puts "pdn: removed $count via arrays $kind, each with a cut outside its pads"
+    incr total $count
+}
+puts "pdn: $total via arrays removed whose cuts stand outside their metal"
+
 # every supply reached
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $::env(OUT)/pdn_$net.rpt
