@@ -62,6 +62,7 @@ $(OUT)/pdn.hash: FORCE | $(OUT)/2_floorplan.odb
 	@$(STAMP) $@ $(OUT)/2_floorplan.odb flow/pdn.tcl $(SETTINGS) -- $(OVERRIDES)
 $(OUT)/3_pdn.odb: $(OUT)/pdn.hash
 	$(call logged,$(OPENROAD) flow/pdn.tcl,$(OUT)/3_pdn.log)
+	grep '^pdn:' $(OUT)/3_pdn.log
 
 # global placement and scan stitching
 $(OUT)/global.hash: FORCE | $(OUT)/3_pdn.odb $(DERATES)
