@@ -23,7 +23,7 @@ STAMP := flow/stamp.sh
 # a stage keeps its whole log and shows the tail when it fails
 logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
-.PHONY: synth scan floorplan pdn place cts grt route eco final signoff congestion picture ci-flow early check-floorplan model bench vectors xcheck formal ci views FORCE
+.PHONY: synth scan floorplan pdn place cts grt route eco final signoff short-gaps drc-seed congestion picture ci-flow early check-floorplan model bench vectors xcheck formal ci views FORCE
 FORCE:
 
 synth: $(OUT)/synth.v
@@ -259,11 +259,21 @@ signoff: $(OUT)/final.gds $(OUT)/final.png vectors | $(DERATES)
 	        --report $(OUT)/reports/clock_slew_$$mode.rpt || status=1; \
 	done; \
 	$(OPENROAD_PYTHON) scripts/report_clock_trunks.py $(OUT)/final.odb --output $(OUT)/reports/clock_trunks.rpt || status=1; \
+	python3 scripts/check_short_gaps.py $(OUT)/final.gds --top $(TOP) --report $(OUT)/reports/short_gaps.rpt || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) xcheck || status=1; \
 	wait $$signoff_pid || status=1; \
 	tail -60 build/signoff/sntl.log; \
 	exit $$status
+
+# gaps at short edges on M2, M3, M8 and M9 of the whole die, which the kit's deck passes (scripts/check_short_gaps.py)
+short-gaps: $(OUT)/final.gds
+	python3 scripts/check_short_gaps.py $< --top $(TOP) --report $(OUT)/reports/short_gaps.rpt
+
+# signoff's drc on the windows that another seed draws, one output folder for each seed
+SEED ?= 1
+drc-seed: $(OUT)/final.gds
+	signoff run signoff/sntl.toml -j $(THREADS) -D out=$(OUT) --only drc --seed $(SEED) --out build/signoff/drc_seed_$(SEED)
 
 # trial global route and picture of the placement
 $(OUT)/reports/4_placed_congestion.rpt: $(OUT)/4_placed.odb
@@ -309,6 +319,7 @@ formal:
 
 # the README's test command
 ci: vectors
+	python3 scripts/check_short_gaps.py --self-test
 	signoff run signoff/sntl.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) xcheck
 	$(MAKE) ci-flow
