@@ -189,7 +189,7 @@ $(OUT)/6_4_swapped.odb: $(OUT)/swap.hash
 # fill and the final views
 final: $(OUT)/final.gds
 $(OUT)/final.hash: FORCE | $(OUT)/6_4_swapped.odb
-	@$(STAMP) $@ $(OUT)/6_4_swapped.odb flow/finish.tcl flow/grid_pads.tcl flow/gds.py flow/kit_corners.tcl $(SETTINGS) $(FINISH) -- $(OVERRIDES)
+	@$(STAMP) $@ $(OUT)/6_4_swapped.odb flow/finish.tcl flow/gds.py flow/kit_corners.tcl $(SETTINGS) $(FINISH) -- $(OVERRIDES)
 $(OUT)/final.odb: $(OUT)/final.hash
 	$(call logged,$(OPENROAD) flow/finish.tcl,$(OUT)/7_final.log)
 $(OUT)/final.gds: $(OUT)/final.odb

@@ -14,10 +14,6 @@ foreach net [$block getNets] {
 }
 puts "finish: $renamed nets renamed apart from instances"
 
-# The grid's M3 pads at the M2 to M5 via stacks are made 38 nm tall, so that no short side of theirs faces a signal wire.
-source flow/grid_pads.tcl
-grow_grid_pads 38
-
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
