@@ -81,3 +81,7 @@ rtl_mend_routed_2,95189c3,detailed route at 14 threads (extracted; before repair
 rtl_mend_eco_route_2,95189c3,route after repair at 14 threads (extracted; SS and FF only; flow of cc9b7b6; second build),-54.2,-6270,-1.1,,0,,rtl_mend_95189c3.rst
 rtl_mend_swap_2,95189c3,swap stage (its own STA at SS/TT/FF; flow of cc9b7b6; second build),-9.4,-19,-8.8,,,,rtl_mend_95189c3.rst
 rtl_mend_signoff_2,95189c3,final layout (sign-off as check-group runs: timing; drc; make signoff with the rest; flow of cc9b7b6; second build),-9.4,-19,-9.4,,0,32669,rtl_mend_95189c3.rst
+grid_vias_routed_3,95189c3,detailed route at 14 threads (flow of f02bbbc; third build),,,,,0,,grid_vias_short_gaps.rst
+grid_vias_eco_route_3,95189c3,route after repair at 14 threads (swap stage's first STA at SS/TT/FF; flow of f02bbbc; third build),-80.7,-3971,-5.6,,0,,grid_vias_short_gaps.rst
+grid_vias_swap_3,95189c3,swap stage (its own STA at SS/TT/FF; flow of f02bbbc; third build),2.6,0,-10.1,,,,grid_vias_short_gaps.rst
+grid_vias_signoff_3,95189c3,final layout (make signoff; flow of c196551; third build),2.6,0,-10.4,,0,32703,grid_vias_short_gaps.rst

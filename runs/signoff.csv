@@ -11,16 +11,16 @@ sntl,bench_max_fragments_in_flight,1024
 sntl,bench_max_requests_in_flight,252
 sntl,bench_window_end_ns,37404.9
 sntl,bench_window_start_ns,8916.6
-sntl,cell_area_um2,32669.2
+sntl,cell_area_um2,32703
 sntl,core_area_um2,87333.5
 sntl,die_area_um2,89976.1
-sntl,excepted_endpoints,1072
+sntl,excepted_endpoints,1062
 sntl,exceptions,10
-sntl,hold_slack_ns,0.001032
+sntl,hold_slack_ns,-0.010406
 sntl,max_delays_ns,1.111
 sntl,period_ns,1.111
-sntl,power_mw,154.018
-sntl,setup_slack_ns,-0.019818
+sntl,power_mw,153.963
+sntl,setup_slack_ns,0.002645
 sntl,synth_cells,180188
-sntl,timed_endpoints,121736
-sntl,wire_length_um,2.08815e+06
+sntl,timed_endpoints,122268
+sntl,wire_length_um,2.08812e+06
